@@ -5,8 +5,8 @@ Masan-RPE taps the synchronized 5-bit Gray pointers of 32 clock-domain
 crossings, records on which domain cycle each of them moves, and in a later
 run forces every pointer to move on the same domain cycle again. This note
 gives what is seen at the ports and registers, fully enough to verify the
-block from. The plan and its derivations are in the specification
-(``doc/spec.rst``).
+block from. The plan and its derivations are in the Masan-RPE
+specification.
 
 Domains and lanes
 -----------------
@@ -57,7 +57,9 @@ Domain cycles
 
 A domain cycle is a cycle of the domain clock in which the domain's stall
 output is low. A cycle with the stall output high is removed from the
-domain's logic by its clock controller and is not counted.
+domain's logic by its clock controller, which suppresses the rising edge
+that ends that cycle for the logic behind the force muxes. Such a cycle is
+not counted.
 
 Cycle 0 is defined by the start input. Start is a level. The start edge is
 the first rising edge of the domain clock at which start is sampled high
@@ -68,9 +70,12 @@ cycles after it raises start, in record and in replay alike. Three is the
 fixed output latency below, so a force for cycle 0 is at the east pins when
 cycle 0 begins.
 
-Start must stay high until the domain is reset. A start that rises while
-the domain is not armed is ignored until the domain is armed and start is
-sampled high again.
+The arm reaches every domain before ``reg_ack`` of the arm write rises,
+because the acknowledge is sent only after the CTRL write has taken effect
+and its crossing into ``rclk`` is slower than the arm's crossing into any
+domain. Start must be low when the arm write is acknowledged, and the SoC
+raises it only after that acknowledge. Start then stays high until the run
+ends, and is low again before the next arm.
 
 Fixed latencies
 ---------------
@@ -288,7 +293,7 @@ are the check bits of an extended Hamming (64,57) code.
      - lane ``i`` at bits ``20+3i`` to ``18+3i``, for ``i`` 0 to 11 (mem uses 0 to 7, the rest are 0)
    * - 54
      - pre
-     - pre-advance word, applied in stalled cycles before the next event (see Record stall)
+     - pre-advance word, applied in a stalled cycle of its own (see Record stall)
    * - 55
      - fault
      - some lane stepped by more than 7 in one domain cycle and was saturated at 7
@@ -312,13 +317,19 @@ error and is corrected. A non-zero syndrome with even parity is a
 double-bit error. A zero syndrome with odd parity is an error of the parity
 bit alone and is corrected.
 
+Every word belongs to a domain cycle, and its delta is that cycle less the
+cycle of the previous word of the domain (START words belong to cycle 0).
+Words on consecutive domain cycles therefore have delta 1, and a word on
+the same cycle as the one before it has delta 0.
+
 An event word is written for each domain cycle on which at least one lane
-moves. Its delta is the number of domain cycles from the previous event
-word of the domain (from cycle 0 for the first). The advance of a lane is
-its live pointer in this domain cycle less its live pointer in the previous
-domain cycle, modulo 32. When the delta would pass 65,535 with no lane
-moving, a quiet word with delta 65,535 and no advance is written, and the
-count starts again from it.
+moves. The advance of a lane is its live pointer in this domain cycle less
+its lane reference, modulo 32. The reference is the live pointer of the
+previous domain cycle, or the value that the last pre-advance word moved it
+to. An advance over 7 is written as 7 with the fault flag, and the
+reference moves to the live pointer, so the excess is lost. When the delta
+would pass 65,535 with no lane moving, a quiet word with delta 65,535 and no
+advance is written, and the count goes on from its cycle.
 
 Markers have tag 3:
 
@@ -354,15 +365,15 @@ Markers have tag 3:
    * - 2
      - STOP
      - 0
-     - when a stop is requested, on the domain cycle that sees it
+     - when a stop is requested, in place of the event word of the domain cycle that sees it
    * - 3
      - OVERFLOW
      - domain cycles whose events were dropped, saturating at ``2^30-1``
      - in drop mode, when the domain has room again
    * - 4
      - ERROR
-     - bit 0 region full, bit 1 AXI4 error response
-     - when the domain is stopped by an error
+     - bit 0 region full, bit 1 AXI4 error response, bit 2 end of data
+     - when the domain is stopped by an error, and after the last burst in replay
    * - 5
      - PAD
      - 0
@@ -383,7 +394,7 @@ live pointers of cycle 0. From cycle 1 on, every domain cycle with a moving
 lane gives an event word.
 
 The words of the cpu and noc domains pass through their record FIFOs into
-``mclk``, and those of the mem domain through a 16-entry skid buffer.
+``mclk``, and those of the mem domain through a 24-entry skid buffer.
 The merge takes at most one word a cycle from the three sources, round
 robin among those with a word, and pairs two words of one domain into one
 128-bit ring entry. The first word of a pair is in bits 63:0. A pair is
@@ -394,23 +405,39 @@ sustains one event word a ``mclk`` cycle, summed over the domains.
 Record stall
 ~~~~~~~~~~~~
 
-In record, a domain's stall output is high while its record FIFO (for mem,
-its skid buffer or its ring segment) has no more free entries than
-``WATERMARK`` of the domain. The watermark covers the tap-to-push pipeline,
-the three output registers, the clock controller's gate latency, the lag of
-the synchronized read pointer and four pre-advance words.
+In record, the assembler requests a stall while its record FIFO (for mem,
+its skid buffer) has no more free entries than ``WATERMARK`` of the domain.
+The watermark covers the words still in the tap-to-push pipeline and the
+three output registers when the stall takes effect, and six pre-advance
+words.
 
 Cycles with the stall output high are not domain cycles, so the cycle count
 and the lane references stand still in them. The tapped synchronizers keep
 running during a stall, so live pointers can move. That movement belongs to
-the next domain cycle. To keep every word within 7 a lane, the assembler
-writes a pre-advance word in a stalled cycle whenever some lane's pending
-movement reaches 4. A pre-advance word carries every lane's pending
-movement (each at most 7), has delta 0 and the pre flag, and moves the lane
-references on. The movement left at the next domain cycle is then at most
-7 and goes into that cycle's event word. A stall of any length costs at
-most four pre-advance words, because a 16-entry queue moves each lane by at
-most 16 while its own domain is stopped.
+the first domain cycle after the stall. Each lane's pending movement (live
+pointer less reference) is at most 16 at the end of a stall, because a
+16-entry queue moves by at most 16 while its own domain is stopped.
+
+The stall is released in two steps so that every word stays within 7 a
+lane:
+
+* Once the FIFO has more than ``WATERMARK`` free entries, the assembler
+  writes a pre-advance word in each stalled cycle in which some lane's
+  pending movement is 4 or more. The word carries every lane's pending
+  movement (each at most 7) and moves the lane references on by it.
+* The stall request drops only in a cycle in which no lane's pending
+  movement is 4 or more. Pre-advance words go on by the same rule in the
+  stalled cycles that remain while the request passes the output
+  registers.
+
+A far pointer moves by at most two in one domain cycle, so the movement
+left at the first domain cycle after the stall is at most 5 and goes into
+that cycle's event word. A stall costs at most five pre-advance words.
+
+The first pre-advance word of a stall has the delta of the first domain
+cycle after the stall. Further pre-advance words of the same stall, and the
+event word of that cycle if any lane has movement left, have delta 0. The
+next word counts its delta from that cycle.
 
 Drop mode
 ~~~~~~~~~
@@ -449,11 +476,13 @@ errors at its entry and holds ``SCHED_DEPTH`` (8) words ahead.
 
 At the start edge the scheduler loads its forced pointers from START_LO and
 START_HI. ``force_en`` is high for every lane of the domain from cycle 0
-until replay ends. Each event word is applied on the domain cycle at its
-delta from the previous one: on that cycle ``force_ptr`` of each lane moves
-on by its advance (in Gray code) and ``match`` is high. A pre-advance word
-is applied in a stalled cycle of its own, before the event that follows it,
-and does not count. A quiet word counts its delta and forces nothing.
+until replay ends. Every word is taken at its delta from the previous one.
+An event word is applied on its domain cycle: on that cycle ``force_ptr`` of
+each lane moves on by its advance (in Gray code) and ``match`` is high. A
+pre-advance word is applied in a stalled cycle of its own, inserted ahead of
+its domain cycle, in which ``force_ptr`` moves on and ``match`` stays low.
+A quiet word forces nothing. ``match`` is low for START, quiet and
+pre-advance words.
 
 The scheduler stalls the domain:
 
@@ -464,6 +493,11 @@ The scheduler stalls the domain:
   reached its START value),
 * for each pre-advance word.
 
+The readiness check uses the live pointers as registered some clock cycles
+before the cycle it decides for (the Masan-RPE specification gives the
+figure). An older live pointer only delays a move, because live pointers
+never move backwards.
+
 The cycle count runs only on the cycles for which the scheduler decided
 not to stall. Force, match and stall pass through the same three registers,
 so each cycle that the count skips is the cycle that the stall removes from
@@ -473,8 +507,15 @@ the domain. A forced pointer has passed a live one when
 End of replay
 ~~~~~~~~~~~~~
 
+After the last of the ``RECORDED_LEN`` bursts of a domain, the ring
+steering adds one ERROR marker with payload bit 2 (end of data) and delta 1,
+so a record that lost its closing marker still ends. An error response on
+R ends replay too. The beats of that burst from the error on are
+discarded.
+
 When any domain reaches a STOP, OVERFLOW or ERROR marker at its delta, or
-finds a double-bit error, or is reset alone, replay ends in all domains.
+finds a double-bit error, or is reset alone, or an error response arrives
+on R, replay ends in all domains.
 Every ``force_en``, ``match`` and ``stall`` falls within eight cycles of its
 domain, and ``STATUS`` records the domain and the cause. Replay is exact up
 to the first break and ends cleanly there.
@@ -584,7 +625,7 @@ Addresses are word addresses. ``d`` is the domain number.
    * - 0x020 + d
      - WATERMARK
      - RW
-     - 20, 16, 12
+     - 16, 16, 14
      - record stall threshold in free entries (bits 6:0)
    * - 0x024 + d
      - EVENTS
@@ -619,7 +660,7 @@ STATUS bits:
      - domain that ended replay
    * - 11:9
      - END_CAUSE
-     - 0 STOP, 1 OVERFLOW, 2 ERROR marker, 3 double-bit error, 4 domain reset
+     - 0 STOP, 1 OVERFLOW, 2 ERROR marker, 3 double-bit error, 4 domain reset, 5 error response on R (domain of ``axi_rid``), 6 end of data
    * - 16
      - AXI_ERR
      - sticky, an error response on B or R

@@ -1,0 +1,306 @@
+Masan-RPE integration notes
+===========================
+
+Masan-RPE is one flat hard block, ``masan_rpe``, placed beside the DDR5
+controllers on each die. It taps 32 crossing synchronizers on the west edge,
+drives force and stall signals to those synchronizers and to the domains'
+clock controllers on the east edge, reaches DRAM through an AXI4 manager on
+the south edge, and is configured over a register port on the north edge.
+The ports, registers and behaviour are given in the note "Masan-RPE
+interface", and the plan, floorplan and clocking in the "Masan-RPE
+specification". These notes list what the SoC must provide.
+
+Clocks
+------
+
+The block takes four clocks, asynchronous to each other. Each must run
+freely at the block, through record stalls and replay stalls alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source at the SoC
+   * - ``mclk``
+     - 1000 ps
+     - DFI clock of the DDR5-4000 controller at 1:2
+   * - ``cclk``
+     - 833.3 ps
+     - CPU cluster clock, ahead of its stall gate
+   * - ``nclk``
+     - 1250 ps
+     - NoC clock, ahead of its stall gate
+   * - ``rclk``
+     - 10 ns
+     - register port clock
+
+``mclk`` is a divided clock of the memory controller. The AXI4 subordinate
+must be clocked by the same ``mclk``, at the same phase at the block's
+boundary, because the AXI4 port budgets below assume one clock on both ends.
+
+The block waits on two things while a domain is stalled, so both must run on
+free-running clocks, ahead of the stall gate:
+
+* the tapped synchronizers of all crossings, which must keep sampling while
+  their domain is stalled, since a stalled replay waits for the live pointer
+  to move,
+* the memory controller's whole path from our AXI4 port to DRAM, since a
+  stall of the memory domain must not stop the fill that would end it.
+
+Only the domain logic after the force muxes is stalled. If a synchronizer or
+the controller path were behind the gate, replay could stop for good.
+
+Taps, force muxes and the stall gate
+------------------------------------
+
+For each lane the SoC places a 5-bit mux after the crossing's synchronizer.
+With ``force_en`` of the lane high it passes ``force_ptr`` of the lane, and
+otherwise the synchronizer's output. The domain logic reads the mux output.
+The tap is taken at the synchronizer's output, ahead of the mux, so that in
+replay the block sees the live pointer while the logic sees the forced one.
+In record ``force_en`` is low, and the tap equals what the logic reads.
+
+The stall output of a domain is registered and is valid at the pin within
+50% of the period after the edge that begins a cycle. The clock controller
+must suppress the rising edge that ends each cycle in which ``stall`` is
+high, for all domain logic behind the force muxes, and for nothing ahead of
+them. A removed cycle is not a domain cycle, and the block's counts assume
+that no other cycle is removed while it runs.
+
+Fixed latencies
+---------------
+
+The clock controllers can calibrate against these figures, which do not
+change with load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - latency
+   * - start edge (start sampled high while armed)
+     - first active cycle of the domain (cycle 0)
+     - 3 cycles
+   * - scheduler decision
+     - force, match and stall at the east pins
+     - 3 registers, the same for all three
+   * - domain cycle in which the logic uses a pointer
+     - tap register
+     - the next edge
+   * - end of replay
+     - ``force_en``, ``match`` and ``stall`` low
+     - within 8 cycles of each domain
+
+Start and run sequence
+----------------------
+
+Cycle 0 of each domain is set by its start input (``cpu_start``,
+``noc_start``, ``mem_start``), a level in the domain's own clock, timed like
+the taps. The SoC drives it from the release of the domain logic's reset, so
+that cycle 0 falls on the same clock cycle in record and in replay. The SoC
+must raise start exactly three cycles before the domain's first active
+cycle, in both modes. A register write only arms the block, because a start
+that crossed from ``rclk`` would land a cycle either way.
+
+A run goes as follows, for record and replay alike:
+
+1. Hold the domain logic of the three domains in reset, with start low. The
+   block's own resets are released.
+2. Write ``CTRL.REC_ARM`` or ``CTRL.REP_ARM`` and wait for ``reg_ack``. The
+   arm reaches all three domains before the acknowledge returns.
+3. In each domain, raise start and release the domain logic three cycles
+   later. The domains may start at different times.
+4. Keep start high until the domain logic is reset again. Write
+   ``CTRL.STOP`` to end a record.
+
+A start raised before the arm reaches its domain is taken only on the first
+edge after the arm arrives, which moves cycle 0. Step 2 is there to avoid
+this.
+
+Resets
+------
+
+The block has one active-low reset for each clock (``mrst_n``, ``crst_n``,
+``nrst_n``, ``rrst_n``), placed beside its clock pin. Each may be asserted
+asynchronously and is released through a reset synchronizer in its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - rule
+   * - ``mrst_n``
+     - 10 ns (8 ``nclk`` cycles)
+     - asserted together with the AXI4 subordinate's reset
+   * - ``crst_n``
+     - 10 ns
+     -
+   * - ``nrst_n``
+     - 10 ns
+     -
+   * - ``rrst_n``
+     - 80 ns (8 ``rclk`` cycles)
+     -
+
+A pulse must last eight cycles of the slowest clock of the logic that it
+resets (interface note, Resets). ``mrst_n`` empties the FIFOs on their
+``nclk`` sides as well, so ``nclk`` sets the figure for it, and ``crst_n``
+and ``nrst_n`` take the same 10 ns. ``mrst_n``
+clears all channels of the AXI4 manager, so the subordinate must lose its
+outstanding transactions at the same time. What a reset of one domain alone
+does to a run is given in the interface note (Resets).
+
+``test_mode`` must be low in functional operation. With it high, the reset
+synchronizers pass the raw reset pins.
+
+AXI4 port
+---------
+
+The manager sends INCR bursts of 16 beats of 128 bits, 256 bytes aligned,
+with every strobe set and the domain number as ID. It needs 8 GB/s in each
+direction at one event word a ``mclk`` cycle, and up to 16 GB/s while it
+catches up after a gap. Ordering is as the interface note gives it.
+
+Lock, cache, protection and QoS are not ports of the block. The SoC ties
+them at the subordinate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - value
+     - reason
+   * - ``awlock``, ``arlock``
+     - 0
+     - normal access
+   * - ``awcache``, ``arcache``
+     - 4'b0010
+     - normal, non-cacheable, non-bufferable, so a write response means the
+       data is in DRAM when ``RECORDED_LEN`` counts it
+   * - ``awprot``, ``arprot``
+     - bits 2 and 0 low, bit 1 as the SoC's security map requires for the
+       trace regions
+     - unprivileged data access
+   * - ``awqos``, ``arqos``
+     - 0, or the SoC's class for trace traffic
+     - a higher class shortens record stalls when DRAM is busy
+   * - ``awregion``, ``arregion``
+     - 0
+     -
+
+The default regions are 1 MB each at ``d`` × 1 MB from address 0 (``d`` the
+domain number). The SoC software sets ``REGION_BASE`` and ``REGION_LEN`` to
+memory reserved for tracing before arming.
+
+Port timing
+-----------
+
+Each port budget is the share of its clock's period that the SoC may use
+outside the block, counted from the mean clock arrival at the block's
+registers. Inputs are modelled as driven by BUFx4_ASAP7_75t_R, and outputs
+carry 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - SoC before an input
+     - SoC after an output
+   * - taps, starts
+     - domain
+     - 45%
+     -
+   * - forces, force enables, match, stall
+     - domain
+     -
+     - 50%
+   * - ``axi_*``
+     - ``mclk``
+     - 45%
+     - 45%
+   * - ``reg_*``
+     - ``rclk``
+     - 40%
+     - 40%
+   * - all ports in shift
+     - 10 ns
+     - 40%
+     - 40%
+
+Each input goes to a flop placed at its edge, and each output comes
+straight from one.
+
+Physical
+--------
+
+The block is one flat level. Its core is about 164 by 102.5 um (an estimate
+from the plan, updated from the first synthesis), long east to west, plus
+the core margin. The pins are on four edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``cpu_tap_ptr``, ``noc_tap_ptr``, ``mem_tap_ptr``, the three starts
+   * - east
+     - ``*_force_ptr``, ``*_force_en``, ``*_match``, ``*_stall``
+   * - south
+     - ``axi_*``, ``mclk``, ``nclk``, ``mrst_n``, ``nrst_n``
+   * - north
+     - ``reg_*``, ``scan_*``, ``test_mode``, ``cclk``, ``rclk``, ``crst_n``,
+       ``rrst_n``
+
+Signals use M2 to M7. The supply pins are straps on M7, and the SoC grid
+connects to them from above. Static IR drop inside the block is held to 3%
+of the supply, from the M7 pins down. Because the block is a single level,
+the 3% is all this level's, and the drop of the SoC grid up to the M7
+pins comes on top of it in the SoC's budget. The eight macros draw about
+28 mW (4 mW a trace bank, 3 mW a FIFO macro, estimates from typical-only
+views). The cell power comes from the workload run on the final netlist,
+which has not been run yet.
+
+Test
+----
+
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
+grouped by clock: four on ``mclk``, two on ``cclk``, one on ``nclk`` and
+one on ``rclk``. In shift, ``scan_en`` and ``test_mode`` are high and all
+clocks run at 10 ns. The scan flops have an inverting output only, so a
+chain of odd length shifts out the complement of its input. The stitch
+report of the flow gives each chain's clock, length and inversion. The reset
+synchronizers are not on any chain, and with ``test_mode`` high the reset
+pins control the resets directly.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from the routed database. None of them is
+committed. No routed database exists yet, so none has been built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - layout of ``masan_rpe`` with the eight macros
+   * - LEF
+     - abstract with pins, obstructions and the M7 supply straps
+   * - Liberty
+     - timing model at SS and FF, with the macro arcs as estimates
+   * - netlist
+     - routed Verilog netlist with scan
+   * - SPEF
+     - parasitics of the routed database
+   * - SDC
+     - ``func`` and ``shift`` constraints, in ps and fF
+
+The offset schedule, with each endpoint, its planned offset, its reason and
+its routed value, is kept in the specification (Clock trees and the offset
+schedule).

@@ -1,0 +1,791 @@
+Masan-RPE specification
+=======================
+
+Masan-RPE records on which domain cycle each of 32 clock-domain crossings
+moves, and in a later run forces each crossing to move on the same cycle of
+its destination domain. Validation can then rerun a failing test
+with each crossing landing where it landed the first time. One instance sits
+on each die of the server SoC, beside the DDR5 controllers.
+
+Each lane taps the synchronized 5-bit Gray pointer of one crossing: twelve in
+the CPU cluster, twelve in the NoC and eight in the memory domain. The slip
+that we record is the one-cycle slip of a queue crossing whose pointer change
+falls inside the synchronizer window ("Hiding Synchronization Delays in a
+GALS Processor Microarchitecture", section Timing Analysis). In record, a
+per-domain assembler writes a 64-bit event word for each domain cycle on
+which a pointer moves, and the words pass through a trace ring to DRAM. In
+replay, the words come back from DRAM, and each domain's scheduler forces the
+recorded pointers on the recorded cycles and stalls its domain's clock when
+the domain runs ahead.
+
+The block is implemented flat, as one level named ``masan_rpe`` in ASAP7 at
+1.0 GHz. It has about 48,000 placed instances and eight SRAM macros, and it
+is signed off in two modes at the SS and FF corners. What is seen at the
+ports and registers is given in the note "Masan-RPE interface". This document
+gives the plan behind it, the floorplan and clocking, and the derivation of
+the main sizes and margins.
+
+Units and pipeline
+------------------
+
+All units are built at full size, one module per file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - clock
+     - function
+   * - ``masan_lane``
+     - 12 cpu, 12 noc, 8 mem
+     - domain
+     - registers the Gray tap at the port, converts it to binary and gives
+       the advance since the last domain cycle
+   * - ``masan_assembler``
+     - 3
+     - domain
+     - cycle delta, event and marker words, pre-advance words, SEC-DED
+       encode, push into the record FIFO or skid buffer
+   * - ``masan_secded_enc``, ``masan_secded_dec``
+     - 3, 4
+     -
+     - extended Hamming (64,57)
+   * - ``masan_async_fifo``
+     - 4
+     - two
+     - record cpu and noc into ``mclk``, replay cpu and noc out of ``mclk``,
+       each on one two-clock 64x64 macro with Gray pointers
+   * - ``masan_fifo_flush``
+     - one a FIFO side
+     - side clock
+     - reset handshake with the far side (change 4)
+   * - ``masan_merge``
+     - 1
+     - ``mclk``
+     - round robin over the mem skid buffer (16 entries) and the two record
+       FIFOs, pairing, PAD and ERROR markers
+   * - ``masan_trace_ring``
+     - 1
+     - ``mclk``
+     - four single-port 256x64 banks as aligned pairs, three segments, pair
+       arbitration, read with pair select and steering in one cycle
+   * - ``masan_axi_manager``
+     - 1
+     - ``mclk``
+     - spill and fill bursts, register slices on all five channels
+   * - ``masan_axi_queue``
+     - 5
+     - ``mclk``
+     - register slice of one AXI4 channel
+   * - ``masan_scheduler``
+     - 3
+     - domain
+     - correction at entry, ``SCHED_DEPTH`` words ahead, delta count-down,
+       forced pointers, readiness against the live taps, stall, east output
+       registers
+   * - ``masan_regs``
+     - 1
+     - ``mclk``
+     - register file, arming, ending, status and counters
+   * - ``masan_reg_port``
+     - 1
+     - ``rclk``
+     - four-phase front end and its crossing to ``mclk``
+
+Synchronizers, reset synchronizers, clock gates and SRAMs appear only behind
+the wrappers ``masan_sync``, ``masan_reset_sync``, ``masan_clock_gate``,
+``masan_sram_1p`` and ``masan_sram_2clk``. The kit's Verilog models of both
+macros OR a write into the old word, and the FIFO macro's model has a single
+clock. The wrappers therefore use our own models in ``rtl/macros/``, written
+from the Liberty and LEF pins.
+
+The sizing parameter is ``SCHED_DEPTH``, the number of words that each
+scheduler holds ahead. We plan 8, and 4 to 16 are allowed after trial
+synthesis, as long as the workload run still reaches one word a cycle. Each
+entry holds a corrected 57-bit word and its precomputed flags, about 60
+flops, in each of the three schedulers, so the depth moves the instance
+count more than any other choice.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - logic on it
+   * - ``mclk``
+     - 1000 ps
+     - DFI clock of DDR5-4000 at 1:2 (main)
+     - mem lanes, assembler and scheduler, merge, ring, AXI4 manager,
+       registers, ``mclk`` sides of the four FIFOs
+   * - ``cclk``
+     - 833.3 ps
+     - CPU cluster
+     - cpu lanes, assembler and scheduler, ``cclk`` sides of two FIFOs
+   * - ``nclk``
+     - 1250 ps
+     - NoC
+     - noc lanes, assembler and scheduler, ``nclk`` sides of two FIFOs
+   * - ``rclk``
+     - 10 ns
+     - register port
+     - four-phase front end
+
+The four clocks are asynchronous to each other. There are two modes. In
+``func`` (record and replay alike) the clocks run at the periods above. In
+``shift`` all clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are
+held high by case analysis. The constraints are in ps and fF, one file for
+each mode.
+
+Each clock has its own active-low reset, asserted asynchronously and
+released through a ``masan_reset_sync`` in its domain. Those synchronizer
+flops are DFFASRHQNx1 and stay out of scan. With ``test_mode`` high they pass
+the raw pin, so that scan controls the resets. All other flops have a
+synchronous reset, because the ASAP7 scan flop has no asynchronous one. What
+a reset of one domain alone does is given in the interface note (Resets).
+
+A FIFO stays consistent through a reset of either side (change 4 below).
+Each side synchronizes the far side's reset, assertion and release alike, and
+blocks its transfers while either side is in reset. A side clears its
+pointers only once it sees the far side blocked as well. The pointer flops
+therefore see their synchronous reset in their own clock, and no pointer
+jumps while the other side still samples it. ``mrst_n`` must be
+asserted together with the reset of the AXI4 subordinate, as AXI4 requires
+of both ends of a channel.
+
+Record
+------
+
+The record path of a word is:
+
+* tap register and lane in the domain clock,
+* assembler, which builds the word and encodes it,
+* record FIFO (cpu, noc) or the 16-entry mem skid buffer,
+* merge, which takes at most one word a cycle and pairs two words of one
+  domain into a 128-bit ring entry,
+* the domain's ring segment,
+* spill, one 256-byte AXI4 burst for each 16 pairs, to the domain's DRAM
+  region.
+
+The block sustains one event word a ``mclk`` cycle, summed over the domains.
+That is 8 GB/s. One AXI4 beat carries a pair, so spill can run at 16 GB/s
+to catch up after a DRAM gap.
+
+Record stall
+~~~~~~~~~~~~
+
+A CPU crossing that moves on every ``cclk`` cycle makes 1.2 words a ns,
+against a merge that takes at most one a ns. The source of a domain must
+therefore be able to stop the domain. A domain's stall output is high while
+its record FIFO (for mem, its skid buffer or segment) has no more free
+entries than ``WATERMARK``. The watermark covers the words that can still
+arrive once the free count has crossed it:
+
+* the words in the tap-to-push pipeline,
+* the registered compare and the three output registers,
+* the clock controller's gate latency,
+* the lag of the synchronized read pointer (cpu and noc),
+* four pre-advance words.
+
+The reset values (20, 16 and 12 for cpu, noc and mem) are checked by the
+overload run. The assembler's cycle count skips record-stalled cycles in
+line with the tap register, so that a stalled cycle is not a domain cycle.
+
+The tapped synchronizers keep running during a stall, because they sit ahead
+of the stall gate. A lane's pointer can therefore move while its domain is
+stopped, by up to 16 for a 16-entry queue, more than an event word can carry.
+The lane references freeze in record-stalled cycles. In a stalled cycle the
+assembler writes a pre-advance word (flag bit 54) whenever some lane's
+pending movement reaches 4. The word carries every lane's pending movement,
+and what is left at the next domain cycle goes into that cycle's event word
+(change 1). The mem skid buffer has 16 entries instead of 8 to hold the
+reserve.
+
+Note that the reserve of four words holds when the lanes move together. With
+lanes that move one after another during a long stall, each lane can reach 4
+on its own four times. This case is open (design review, R6).
+
+Drop mode, stop, errors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In drop mode a domain is not stalled. Its events are discarded while its
+source is full, and an OVERFLOW marker ends its record once there is room.
+A stop request, an AXI4 error response on B and a full DRAM region each
+close a domain's record with a marker, and the merge completes the last pair
+and burst with PAD words. The interface note gives the words and the status.
+
+Replay
+------
+
+The replay path of a word is:
+
+* fill, which reads the domain's region into its segment, one burst at a
+  time and only when the segment has room for all 32 words,
+* ring read, pair select and steering in one ``mclk`` cycle, by the segment
+  the pair came from and never by its tag,
+* replay FIFO (cpu, noc) or straight to the mem scheduler,
+* correction at the scheduler's entry and its queue of ``SCHED_DEPTH``
+  words,
+* count-down, forced pointers, match and stall, through three registers to
+  the east pins.
+
+Steering by segment keeps tag correction out of the one-cycle read path, and
+a marker word or a word with a damaged tag still reaches its own domain.
+Because a burst is only requested when it fits, a full segment never holds
+the R channel that all domains use.
+
+Start pointers
+~~~~~~~~~~~~~~
+
+Every record begins with START_LO and START_HI, which carry each lane's
+pointer in cycle 0. At the start edge the scheduler loads its forced pointers
+from them, and it stalls its domain until each live tap has reached its
+START value (change 2). Taking the forced pointers from the live taps instead
+would copy any difference between the two runs into all later forces.
+
+Stall contract
+~~~~~~~~~~~~~~
+
+A stall output that is high during a domain cycle removes that cycle from the
+domain's logic. The scheduler stalls its domain:
+
+* while the next word is not yet in its queue,
+* while applying the next word would move a forced pointer past the live
+  pointer of the same lane,
+* for one cycle for each pre-advance word.
+
+The count runs on the cycles for which the scheduler decided not to stall.
+Force, match and stall pass through the same three registers, so each cycle
+that the count skips is the cycle that the stall removes (finding D1). If
+the count followed the registered stall output instead, it would skip the
+wrong cycles and shift all later events.
+
+The block waits on the tapped synchronizers and on the memory controller
+during a stall. Both must therefore run on free-running clocks ahead of the
+stall gate, with only the logic after the force muxes stalled (finding D4).
+The integration notes state this for the SoC.
+
+End of replay
+~~~~~~~~~~~~~
+
+When any domain reaches a STOP, OVERFLOW or ERROR marker at its delta, finds
+a double-bit error, or is reset alone, replay ends in all domains, and
+``STATUS`` records the domain and the cause (change 5). Ending one domain
+alone would leave the others forced and waiting for a crossing that the
+released domain may now move on a different cycle, or not at all.
+
+Ring segments
+-------------
+
+The ring holds 1,024 words (four banks of 256), which is 32 bursts. Word
+``w`` lies in bank ``w mod 4`` at row ``w / 4``. Every access moves an
+aligned pair (banks 0 and 1, or 2 and 3), which is also one AXI4 beat. At one
+event a cycle each side then needs a bank pair on half of the cycles, and
+spill or fill can run at two words a cycle to catch up (finding D2). With
+single-word accesses the writer can only pass the reader by taking the bank
+that the reader holds, so a segment that falls behind never recovers.
+
+Each domain has a segment, so that a domain whose FIFO is full does not
+hold back the replay words of another. A single common ring in
+merge order deadlocks in replay when a starved domain waits for its next
+word behind words of a domain that is itself stalled waiting for the starved
+one.
+
+The segments default to 384, 320 and 320 words (``SEG_SIZE`` 12, 10 and 10
+bursts). Each must cover a DRAM gap of about 300 ``mclk`` cycles, the order
+of a refresh, while its domain makes up to one word a cycle. After the gap,
+spill and fill gain one word a cycle on the event rate, so a 300-word
+backlog clears in about 300 cycles. The cpu segment is the largest because
+``cclk`` is the fastest domain.
+
+Cycle 0 and fixed latencies
+---------------------------
+
+The clock controllers calibrate replay against fixed latencies, which do not
+change with load:
+
+* force, match and stall pass through three registers of the domain clock
+  from the scheduler's decision to the pin,
+* a scheduler retires words on consecutive domain cycles, with count-down,
+  pop and the next delta's load closing in one cycle,
+* a trace bank read feeds pair select and domain steering in the same
+  ``mclk`` cycle,
+* the tap is registered at the first edge after the cycle in which the
+  domain's logic used it.
+
+Start is a level input in each domain's own clock, driven by the SoC from the
+domain's reset release. A register write only arms. A start that crossed
+from ``rclk`` or ``mclk`` through synchronizers could land a cycle either way
+in record and in replay, and the forced crossings would move by the
+difference (finding D6).
+
+Start comes before the domain's first active cycle by the fixed output
+latency, in both modes (change 3). With the start edge at clock edge E0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - record
+     - replay
+   * - E0
+     - start sampled high while armed
+     - scheduler loads the START words and decides cycle 0
+   * - E1, E2
+     -
+     - decision in the output registers
+   * - E3
+     - cycle 0 begins, domain logic released
+     - force and stall for cycle 0 at the pins
+   * - E4
+     - tap register holds the cycle 0 pointers
+     -
+
+Record counts from the first active cycle, and the replay scheduler counts
+from the start edge. Were start to mark cycle 0 itself, the first forces
+would reach the domain three cycles late.
+
+Changes to the plan
+-------------------
+
+A second review of the plan, made by reading the plan and the requirements,
+led to five changes. Each is a row of the design review table.
+
+1. Pre-advance words. Pointers keep moving during a record stall, so a lane
+   could gain up to 16 in a stall. The lane references freeze in
+   record-stalled cycles, the assembler writes a pre-advance word in a
+   stalled cycle when a lane's pending movement reaches 4, and replay applies
+   each one in a stalled cycle of its own before the next event. The
+   watermark reserves four entries for them, and the mem skid buffer grows
+   from 8 to 16 entries.
+2. Start pointers. Every record begins with START_LO and START_HI. Replay
+   loads its forced pointers from them and stalls until the live taps have
+   reached those values.
+3. Start timing. Start comes three cycles before the first active cycle in
+   both modes. Record counts from the first active cycle, and replay from start.
+4. Far-side FIFO reset. Assertion and release of the far-side reset are both
+   synchronized, transfers are blocked while either side is in reset, and a
+   side clears its pointers only once it sees the far side blocked too.
+5. Early end. A closing marker, a double-bit error or a reset of one domain
+   alone in replay ends replay in all domains, and ``STATUS`` records the
+   domain and the cause.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The core is 1.6 wide to 1 high, long east to west. It is sized so that the
+standard cells after the scan swap, the tap cells and the macros fill 52% of
+it (finding D9):
+
+.. math::
+
+   A_{core} = \frac{A_{synth} + 0.073\,N_{flop} + A_{tap} + A_{macro}}{0.52},
+   \qquad H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
+
+Here 0.073 um2 is the area that an SDFHx1 adds to a DFFHQNx1. ``A_synth`` and
+``N_flop`` come from the cell report of the first full-size synthesis
+(recorded in ``runs/``), and ``A_tap`` from the tap cells that the floorplan
+stage inserts. Until that run exists, the figures are the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+     - basis
+   * - standard cells after the scan swap, taps included
+     - about 5,000 um2 (estimate)
+     - plan, with about 4,600 flops (335 um2 of swap) and 40 um2 of taps
+   * - four trace banks
+     - 2,809 um2
+     - 16.72 by 42 um each (LEF)
+   * - four FIFO macros
+     - 936 um2
+     - 8.36 by 28 um each (LEF)
+   * - total
+     - about 8,745 um2
+     -
+   * - core at 52%
+     - about 16,820 um2
+     -
+   * - core outline
+     - about 164 by 102.5 um
+     -
+
+The die adds the core margin set in the floorplan script. Signals route on
+M2 to M7, and M1 carries the cell pins and the follow-pin rails.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+The bands follow the data flow. CPU logic is in the north, the memory domain
+and the ring in the middle, and NoC logic in the south. Taps enter from the
+west and forces leave to the east.
+
+::
+
+       north: reg_*, scan_*, test_mode, cclk, rclk, crst_n, rrst_n
+     +-------------------------------------------------------------------------------------------+
+     | cpu lanes, assembler  [cpu rec FIFO]  regs, rclk front end  [cpu rep FIFO]  cpu scheduler |
+   W | mem lanes, assembler, merge      [B0 ch B1]  [B2 ch B3]     steering, mem scheduler       | E
+     | noc lanes, assembler  [noc rec FIFO]  spill, fill, AXI4     [noc rep FIFO]  noc scheduler |
+     +-------------------------------------------------------------------------------------------+
+       south: axi_*, mclk, nclk, mrst_n, nrst_n
+
+* The trace banks sit in the middle row as two mirrored pairs. The banks of
+  a pair face the channel between them, in which the pair's address, write
+  data and read data registers are placed by a placement region. Soft
+  blockages keep other logic out of the channels.
+* The FIFO macros have all their pins on one edge, which faces the read side
+  because the macro's data-out is the tighter path. The write side routes
+  round the macro. Record FIFOs sit between the assemblers and the merge,
+  replay FIFOs between the steering and the schedulers.
+* Macros are flush with the core edge or at least 20 um from it, in R0 or MY
+  only, with halos.
+
+The middle row holds the 42 um tall banks. Centred in a 102.5 um core they
+lie 30 um from the north and south edges, which meets the 20 um rule. The
+FIFO macros (28 um tall) sit flush with the north and south edges. A bank
+pair is 33.4 um wide plus its channel, so the two pairs take under half of
+the 164 um width and leave the west and east parts to the lanes and the
+schedulers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - edge length
+     - mean pitch
+   * - west
+     - taps, starts
+     - 163
+     - 102.5 um
+     - 0.63 um
+   * - east
+     - forces, force enables, match, stall
+     - 198
+     - 102.5 um
+     - 0.52 um
+   * - south
+     - AXI4 (410), ``mclk``, ``nclk``, ``mrst_n``, ``nrst_n``
+     - 414
+     - 164 um
+     - 0.40 um
+   * - north
+     - register port (77), test (18), ``cclk``, ``rclk``, ``crst_n``,
+       ``rrst_n``
+     - 99
+     - 164 um
+     - 1.66 um
+
+The south edge is the densest, at about eight routing tracks of 0.048 um a
+pin, so no edge limits the outline. The flops that take an input or drive an
+output are placed at their edge.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has follow-pin rails on M1 and M2 and straps on M5 and M6, with
+pitches from the IR budget. The block's supply pins are straps on M7. The
+macros' supply rails are on M4, and the M5 straps over them tie them in. Each
+FIFO macro gets a strap of each rail across it.
+
+Static IR drop is limited to 3% of the supply on each rail. The block is flat
+and one level, so the 3% belongs to this level alone, and no flat timing
+across a hierarchy is needed. The macro loads are estimates, because both
+macros have only a typical view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - power
+     - current at 0.7 V
+     - density
+   * - trace bank
+     - 4
+     - 4 mW
+     - 5.7 mA
+     - 5.7 W/mm2
+   * - FIFO macro
+     - 4
+     - 3 mW
+     - 4.3 mA
+     - 12.8 W/mm2
+
+The FIFO macro is the densest load, at 4.3 mA over 8.36 um of width, which is
+why it gets straps across it. The standard-cell power comes from the
+workload run's activity on the final netlist, which has not been run yet.
+
+Timing budgets at SS
+--------------------
+
+Long paths are fixed in the RTL until placed timing at SS, with scan flops,
+clock gates, 5% derates and uncertainty, is within 5% of each period. The
+budgets below use the SS corner (0.63 V, 100 C), setup uncertainty of 3% of
+the period, a 5% derate on cells and nets, and a 10% derate on the macros'
+arcs, whose Liberty has only a typical view. SDFHx1 has a clock-to-out of
+97 ps at SS (20 ps clock slew, 3 fF) and a setup of about 40 ps. Figures
+that include a macro arc are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - room and deductions
+     - logic budget
+   * - ``cclk`` scheduler loop (count, zero detect, pop, next delta)
+     - 833 ps, less 25 uncertainty, 102 clock-to-out (97 derated), 40 setup
+       and 5 for the derate on the divergent clock path
+     - about 630 ps
+   * - bank read to steering register (``mclk``)
+     - 1000 ps, less 30 uncertainty, 240 macro clock-to-out (218 plus 10%),
+       40 setup and 15 for the derate on the bank's clock branch, plus
+       80 for the bank's early clock
+     - about 720 ps (estimate), and the RTL is held to 700
+   * - replay FIFO read to its ``cclk`` register
+     - 833 ps, less 25, 240 macro clock-to-out, 40 setup and 15, plus 60 for
+       the early read clock
+     - about 545 ps (estimate)
+   * - tap pin to lane register (``cclk``)
+     - 55% of 833 ps after the 45% input budget, less 25 uncertainty and 40
+       setup
+     - about 390 ps for the driver and wire, less up to 30 where the port
+       register's clock is early
+   * - flop to east pin (``cclk``)
+     - 50% of 833 ps after the output budget, less 25 uncertainty and 102
+       clock-to-out
+     - about 290 ps for wire and buffers, less up to 30 where the port
+       register's clock is late
+
+The logic budgets divide what is left by 1.05 for the data-path derate. The
+port budgets count from the mean clock arrival at the domain's registers,
+which is why a port register must stay within 30 ps of that mean. The
+``nclk`` and ``mclk`` versions of the port paths have more room in
+proportion to their periods.
+
+Clock trees and the offset schedule
+-----------------------------------
+
+Each clock gets its own tree from its port, built with LVT buffers, with
+clock wires estimated on M5 and M6 and double spacing on the trunks. The
+targets are a skew of 80 ps within each domain away from scheduled
+endpoints, and an insertion delay of at most 350 ps on ``mclk``, ``cclk``
+and ``nclk``. Scaling the kit's measured 300 ps LVT tree by the RVT to LVT
+delay ratio of BUFx12 at SS (53.7 to 41.8 ps) puts an RVT tree near 368 ps,
+over the limit, so the clock buffers are LVT and the flops RVT (finding D8).
+
+An offset is an endpoint's clock arrival less the mean arrival at the other
+registers of its domain. The schedule below is the plan. The routed values
+are measured at SS by our offset check on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - pins
+     - offset at SS
+     - reason
+     - routed at SS
+   * - trace bank ``clk``
+     - 4, ``mclk``
+     - -80 ps
+     - read to steering in one cycle, and the banks' 50 ps input hold
+     - not yet routed
+   * - record FIFO read clock
+     - 2, ``mclk``
+     - -60 ps
+     - read data into the merge, and input hold
+     - not yet routed
+   * - record FIFO write clock
+     - 2, ``cclk`` and ``nclk``
+     - -60 ps
+     - input hold at the macro
+     - not yet routed
+   * - replay FIFO write clock
+     - 2, ``mclk``
+     - -60 ps
+     - input hold at the macro
+     - not yet routed
+   * - replay FIFO read clock
+     - 2, ``cclk`` and ``nclk``
+     - -60 ps
+     - read data into correction, and input hold
+     - not yet routed
+
+Each offset is at most 120 ps and must be realized within 15 ps of plan in
+the routed tree at SS. Offsets shrink to a little over half at FF, where
+their hold cost is judged by sign-off. Register groups may be added to the
+schedule from placed timing, each with its reason. Port registers take no
+offset, because the port budgets count from the mean arrival.
+
+Input hold is the reason common to all rows. Both macros need 50 ps of hold
+on each input, and the SDFHx1 that drives an input has a clock-to-out of
+about 45 ps at FF. With the macro's clock on the domain's mean, each of the
+608 macro inputs that is not tied (74 a bank, 78 a FIFO macro) would need a
+hold buffer. A clock early by about 35 ps at FF (60 ps at SS) clears them.
+
+Each macro clock pin is taken off before the tree is built. Afterwards it
+gets a buffer of its own, driven from a chosen level of its domain's tree,
+with a delay cell where that level alone misses the plan by more than 10 ps
+(finding D7). One LVT tree level is about 42 ps, so whole levels give -42 or
+-84 and cannot meet both -60 and -80 within 15 ps. Hanging a 25 fF macro pin
+on a leaf buffer would also delay that buffer's flops by about 14 ps. A
+two-clock macro sits on two trees, one for each clock pin.
+
+Hold is repaired at SS and FF together, and hold buffers must stay under 8%
+of standard-cell area, about 400 um2 at the estimate above.
+
+Test
+----
+
+Scan uses SDFHx1, swapped in for the functional flops after the floorplan
+and stitched after global placement by our scripts. The reset
+synchronizers' DFFASRHQNx1 stay out. There are eight chains, grouped by
+clock: four on ``mclk``, two on ``cclk``, one on ``nclk`` and one on
+``rclk``.
+
+SDFHx1 has only a QN output, so each stage inverts. A chain of odd length
+shifts out the complement of what was shifted in, and the stitch script
+reports each chain's length and inversion. No chain ends on the first stage
+of a synchronizer, to keep the route to ``scan_out`` off a node that must
+resolve. Clock gates are ICGx1 with ``scan_en`` on SE, so the clocks run
+through them in shift.
+
+The Vt mix starts with RVT flops, LVT clock buffers and LVT logic. SLVT is
+used only where repair needs it, at most 32% of instances.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - judged by
+   * - setup
+     - met at SS (0.63 V, 100 C), both modes
+     - sign-off
+   * - hold
+     - met at SS and FF (0.77 V, 0 C), 8 ps uncertainty
+     - sign-off
+   * - static IR drop
+     - 3% of the supply on each rail
+     - sign-off
+   * - throughput
+     - 1.0 event word a ``mclk`` cycle in record and in replay
+     - workload run
+   * - skew away from scheduled endpoints
+     - 80 ps a domain
+     - project script
+   * - insertion delay
+     - at most 350 ps on ``mclk``, ``cclk``, ``nclk``
+     - project script
+   * - scheduled offsets
+     - at most 120 ps, each within 15 ps of plan
+     - project script
+   * - hold buffers
+     - under 8% of standard-cell area
+     - project script
+   * - SLVT share
+     - at most 32% of instances
+     - project script
+   * - port budgets
+     - as in the integration notes (Port timing)
+     - sign-off
+   * - utilization at the floorplan
+     - 52%, within a point
+     - floorplan check
+   * - size
+     - about 48,000 placed instances
+     - count recorded in ``runs/``
+
+Verification plan
+-----------------
+
+The reference model (``model/masan_model.py``) comes before the RTL. It
+gives, from each domain's tap streams and stall pattern, the words that must
+reach DRAM, and from a record and live pointer streams, the forces, matches
+and stalls of each cycle. Its tests are in ``tests/test_model.py``, and
+its generator (``model/gen_vectors.py``) writes bench vectors into
+``tests/cases/``.
+
+The self-checking testbench in ``tb/`` is written from the interface note and
+the plan, without reading the RTL's internals. It builds with Verilator and
+runs once per test, on the RTL in CI and on the netlists at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``record``
+     - all domains moving, DRAM decoded and compared word for word
+   * - ``replay``
+     - record then replay with crossings slipping differently, both
+       directions of a queue, each domain's (cycle, pointers) sequence equal
+   * - ``workload``
+     - sustained traffic with AXI4 gaps of about 300 cycles, prints both
+       throughput figures, gives the activity for power
+   * - ``overload``
+     - all twelve CPU lanes moving every cycle with NoC and mem traffic,
+       pre-advance words, nothing lost
+   * - ``drop``
+     - OVERFLOW marker, replay ending at it in all domains
+   * - ``stalls``
+     - replay stalls of 1, 2 and 5 cycles followed by delta-1 events, slipped
+       crossings in both directions of a FIFO
+   * - ``resets_record``
+     - each reset alone in mid-record traffic, an access in the first cycle
+       after it ends
+   * - ``resets_replay``
+     - the same in mid-replay traffic
+   * - ``start``
+     - register accesses moved by random ``rclk`` delays, a lane whose cycle 0
+       pointer differs between the runs, an event on cycle 1
+   * - ``ecc``
+     - a single-bit error in a tag, a double-bit error in DRAM
+   * - ``axi_errors``
+     - error responses on B and R, a full region
+   * - ``vectors``
+     - the reference model's vectors, odd event counts, end of trace
+
+The replay ordering is model-checked in Murphi (rumur). The models are in
+``formal/`` and are run by ``make model`` outside CI:
+
+* ``masan_messages.m`` has the messages through segment, FIFO and scheduler,
+  forces and stalls against a live source pointer, per-domain segments and
+  the end of replay in all domains. A message that a state does not expect is
+  an error.
+* ``masan_scheduler.m`` has the scheduler pipeline cycle by cycle, with its
+  queue, count, stall decision, three east registers and pre-advance words,
+  and only the stalls and bypasses that the interface note states.
+
+Both are at the smallest size at which requests collide: two domains, a
+crossing each way between them and a few events. They check ownership, data
+(a forced pointer never passes the live one), order (each event on its
+recorded cycle) and deadlock. Each counterexample becomes a bench test. The
+models have not been run at the time of writing, so their results and what
+they leave out are not given here yet.
+
+The project's scripts cover what the sign-off command does not measure: the
+floorplan check in CI (``scripts/check_floorplan.py``, utilization, keep-outs,
+pin sides, macro orientation, chains and routing layers), offsets, skew,
+insertion delay, SLVT share and hold-buffer area on the routed database, a
+scan shift simulation through all chains, and a short four-state simulation
+in Icarus in which no control output is unknown after reset. None of them
+has been run on this design yet.
