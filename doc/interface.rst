@@ -625,7 +625,7 @@ Addresses are word addresses. ``d`` is the domain number.
    * - 0x020 + d
      - WATERMARK
      - RW
-     - 16, 16, 14
+     - 16
      - record stall threshold in free entries (bits 6:0)
    * - 0x024 + d
      - EVENTS

@@ -1,0 +1,28 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci bench test-model model signoff clean
+
+# CI: bench on RTL, model tests, flow through global placement, early sign-off
+ci: bench test-model place test-check-floorplan
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+test-model:
+	python3 -m pytest -q tests
+
+# Protocol models, outside CI
+model:
+	bash formal/run_models.sh
+
+# Whole sign-off from a clean checkout
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/masan_rpe
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,346 @@
+// Merges the record words of the three domains into pairs for their ring segments.
+module masan_merge (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  recording,     // record armed
+  input  logic                  arm,           // one cycle at the record arm
+
+  // SOURCES
+  input  logic                  cpu_valid,
+  input  logic [63:0]           cpu_word,
+  output logic                  cpu_ready,
+  input  logic                  noc_valid,
+  input  logic [63:0]           noc_word,
+  output logic                  noc_ready,
+  input  logic                  mem_push,      // from the mem assembler
+  input  logic [63:0]           mem_push_word,
+  output logic [6:0]            mem_free_entries,
+
+  // DOMAIN EVENTS
+  input  logic [2:0]            domain_reset,  // a domain is in reset alone
+  input  logic [2:0]            domain_ended,  // the assembler has ended, mclk view
+  input  logic [2:0]            axi_error,     // error response on B for a domain
+  input  logic [2:0][19:0]      region_len,
+
+  // RING WRITER
+  input  logic [2:0][9:0]       segment_count, // pairs held in each segment
+  input  logic [2:0][9:0]       segment_pairs, // size of each segment in pairs
+  output logic                  write_valid,
+  output logic [1:0]            write_domain,
+  output logic [127:0]          write_pair,
+  input  logic                  write_ready,
+
+  // STATUS
+  output logic [2:0]            kill,          // end the domain's record, level until the next arm
+  output logic [2:0]            closed,        // every word of the domain is in its segment
+  output logic [2:0]            region_full    // one cycle when a region fills
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] OPEN = 2'd1;
+  localparam logic [1:0] PAD  = 2'd2;
+  localparam logic [1:0] DONE = 2'd3;
+
+  localparam logic [3:0] KIND_STOP     = 4'd2;
+  localparam logic [3:0] KIND_OVERFLOW = 4'd3;
+  localparam logic [3:0] KIND_ERROR    = 4'd4;
+  localparam logic [3:0] KIND_PAD      = 4'd5;
+
+  // MEM SKID BUFFER
+  localparam int SKID = 24;
+
+  logic [63:0] skid_word [SKID];
+  logic [4:0]  skid_head;
+  logic [4:0]  skid_tail;
+  logic [4:0]  skid_count;
+  logic        mem_valid;
+  logic [63:0] mem_word;
+  logic        mem_ready;
+  logic        skid_pop;
+  logic [4:0]  skid_count_next;
+
+  assign mem_valid = (skid_count != 5'd0);
+  assign mem_word = skid_word[skid_head];
+  assign skid_pop = mem_valid && mem_ready;
+  assign skid_count_next = skid_count + {4'd0, mem_push} - {4'd0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_head <= '0;
+      skid_tail <= '0;
+      skid_count <= '0;
+      mem_free_entries <= '0;
+    end else begin
+      skid_count <= skid_count_next;
+      mem_free_entries <= 7'(SKID) - {2'd0, skid_count_next};
+      if (mem_push) begin
+        skid_tail <= (skid_tail == 5'(SKID - 1)) ? 5'd0 : skid_tail + 5'd1;
+      end
+      if (skid_pop) begin
+        skid_head <= (skid_head == 5'(SKID - 1)) ? 5'd0 : skid_head + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SKID; i++) begin
+        skid_word[i] <= '0;
+      end
+    end else if (mem_push) begin
+      skid_word[skid_tail] <= mem_push_word;
+    end
+  end
+
+  // SOURCE VIEW
+  logic [2:0]       source_valid;
+  logic [2:0][63:0] source_word;
+  logic [2:0]       source_ready;
+
+  assign source_valid = {mem_valid, noc_valid, cpu_valid};
+  assign source_word = {mem_word, noc_word, cpu_word};
+  assign cpu_ready = source_ready[0];
+  assign noc_ready = source_ready[1];
+  assign mem_ready = source_ready[2];
+
+  // PER-DOMAIN STATE
+  logic [2:0][1:0]  state;
+  logic [2:0]       hold_valid;
+  logic [2:0][63:0] hold_word;
+  logic [2:0][4:0]  word_position;       // word within the current 256-byte burst
+  logic [2:0][19:0] bursts_left;         // whole bursts before the last one of the region
+  logic [2:0]       seen;                // a word of the domain has arrived since the arm
+  logic [2:0][1:0]  error_bits;          // ERROR payload waiting to be written
+  logic [2:0][2:0]  ended_age;
+  logic [2:0]       room;
+
+  // A segment takes a word only with four pairs spare, which covers the
+  // pair queue and the lag of the registered count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= '0;
+    end else begin
+      for (int d = 0; d < 3; d++) begin
+        room[d] <= ({1'b0, segment_count[d]} + 11'd4) <= {1'b0, segment_pairs[d]};
+      end
+    end
+  end
+
+  // CANDIDATE WORDS
+  logic [2:0]       from_source;         // the candidate is the source's word
+  logic [2:0]       candidate;
+  logic [2:0][56:0] marker_data;
+  logic [2:0][63:0] marker_word;
+  logic [2:0][63:0] candidate_word;
+  logic [2:0]       at_limit;
+  logic [2:0]       closing;
+
+  for (genvar d = 0; d < 3; d++) begin : g_candidate
+    assign at_limit[d] = (bursts_left[d] == 20'd0) && (word_position[d] == 5'd0);
+
+    assign marker_data[d] = {3'b000,
+                             (state[d] == PAD) ? 30'd0 : {28'd0, error_bits[d] | {1'b0, at_limit[d]}},
+                             2'(d),
+                             (state[d] == PAD) ? KIND_PAD : KIND_ERROR,
+                             16'd0,
+                             2'd3};
+
+    masan_secded_enc u_marker_enc (
+      .data (marker_data[d]),
+      .word (marker_word[d])
+    );
+
+    assign from_source[d] = (state[d] == OPEN) && !at_limit[d] && (error_bits[d] == 2'd0);
+    assign candidate[d] = room[d]
+                       && (((state[d] == OPEN) && (at_limit[d] || (error_bits[d] != 2'd0) || source_valid[d]))
+                        || (state[d] == PAD));
+    assign candidate_word[d] = from_source[d] ? source_word[d] : marker_word[d];
+    assign closing[d] = (candidate_word[d][1:0] == 2'd3)
+                     && ((candidate_word[d][21:18] == KIND_STOP)
+                      || (candidate_word[d][21:18] == KIND_OVERFLOW)
+                      || (candidate_word[d][21:18] == KIND_ERROR));
+  end
+
+  // ROUND ROBIN
+  // The first word of a pair only needs its held-word register, so it is
+  // taken even while the pair queue is full.
+  logic [1:0] last_domain;
+  logic [1:0] queue_count;
+  logic       take;
+  logic [1:0] take_domain;
+  logic [2:0] take_onehot;
+
+  always_comb begin
+    take = 1'b0;
+    take_domain = 2'd0;
+    for (int step = 1; step <= 3; step++) begin
+      logic [1:0] d;
+      d = 2'((int'(last_domain) + step) % 3);
+      if (!take && candidate[d] && (!hold_valid[d] || (queue_count != 2'd2))) begin
+        take = 1'b1;
+        take_domain = d;
+      end
+    end
+  end
+
+  for (genvar d = 0; d < 3; d++) begin : g_take
+    assign take_onehot[d] = take && (take_domain == 2'(d));
+    assign source_ready[d] = (take_onehot[d] && from_source[d])
+                          || (state[d] == IDLE)
+                          || (state[d] == DONE);
+  end
+
+  logic [63:0] take_word;
+  assign take_word = candidate_word[take_domain];
+
+  // HELD WORDS
+  // The held words only load on the first word of a pair, so their clock is gated.
+  logic [2:0] hold_load;
+  logic [2:0] hold_clk;
+
+  for (genvar d = 0; d < 3; d++) begin : g_hold
+    assign hold_load[d] = take_onehot[d] && !hold_valid[d];
+
+    masan_clock_gate u_hold_gate (
+      .clk     (clk),
+      .enable  (hold_load[d] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (hold_clk[d])
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge hold_clk[d]) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= take_word;
+      end
+    end
+
+    assign hold_word[d] = word;
+  end
+
+  // DOMAIN STATE
+  logic pair_push;
+  assign pair_push = take && hold_valid[take_domain];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 3; d++) begin
+        state[d] <= IDLE;
+        hold_valid[d] <= 1'b0;
+        word_position[d] <= '0;
+        bursts_left[d] <= '0;
+        seen[d] <= 1'b0;
+        error_bits[d] <= '0;
+        ended_age[d] <= '0;
+      end
+      region_full <= '0;
+    end else begin
+      for (int d = 0; d < 3; d++) begin
+        region_full[d] <= 1'b0;
+
+        if (domain_ended[d] && (ended_age[d] != 3'd7)) begin
+          ended_age[d] <= ended_age[d] + 3'd1;
+        end else if (!domain_ended[d]) begin
+          ended_age[d] <= '0;
+        end
+
+        if (!recording) begin
+          state[d] <= IDLE;
+          hold_valid[d] <= 1'b0;
+          error_bits[d] <= '0;
+        end else if (arm) begin
+          state[d] <= OPEN;
+          hold_valid[d] <= 1'b0;
+          word_position[d] <= '0;
+          bursts_left[d] <= (region_len[d] == 20'd0) ? 20'd0 : region_len[d] - 20'd1;
+          seen[d] <= 1'b0;
+          error_bits[d] <= '0;
+        end else if (domain_reset[d] && ((state[d] == OPEN) || (state[d] == PAD))) begin
+          // A domain reset alone gets no closing marker, and its open burst stays in the ring
+          state[d] <= DONE;
+          hold_valid[d] <= 1'b0;
+        end else begin
+          if (axi_error[d] && (state[d] == OPEN)) begin
+            error_bits[d][1] <= 1'b1;
+          end
+
+          if (take_onehot[d]) begin
+            seen[d] <= 1'b1;
+            hold_valid[d] <= !hold_valid[d];
+            word_position[d] <= word_position[d] + 5'd1;
+            if ((word_position[d] == 5'd31) && (bursts_left[d] != 20'd0)) begin
+              bursts_left[d] <= bursts_left[d] - 20'd1;
+            end
+
+            if ((state[d] == OPEN) && at_limit[d]) begin
+              region_full[d] <= 1'b1;
+            end
+
+            if ((state[d] == OPEN) && closing[d]) begin
+              error_bits[d] <= '0;
+              state[d] <= (word_position[d] == 5'd31) ? DONE : PAD;
+            end else if ((state[d] == PAD) && (word_position[d] == 5'd31)) begin
+              state[d] <= DONE;
+            end
+          end else if ((state[d] == OPEN) && !seen[d] && (ended_age[d] == 3'd7) && !source_valid[d]) begin
+            // The assembler ended before its start edge and wrote nothing
+            state[d] <= DONE;
+          end
+        end
+      end
+    end
+  end
+
+  // PAIR QUEUE
+  logic [1:0][127:0] queue_pair;
+  logic [1:0][1:0]   queue_domain;
+  logic              queue_pop;
+  logic [127:0]      new_pair;
+
+  assign new_pair = {take_word, hold_word[take_domain]};
+  assign queue_pop = write_valid && write_ready;
+  assign write_valid = (queue_count != 2'd0);
+  assign write_domain = queue_domain[0];
+  assign write_pair = queue_pair[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_pair <= '0;
+      queue_domain <= '0;
+      last_domain <= 2'd2;
+    end else begin
+      if (take) begin
+        last_domain <= take_domain;
+      end
+      queue_count <= queue_count + {1'b0, pair_push} - {1'b0, queue_pop};
+      if (queue_pop) begin
+        queue_pair[0] <= queue_pair[1];
+        queue_domain[0] <= queue_domain[1];
+      end
+      if (pair_push) begin
+        if ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop)) begin
+          queue_pair[0] <= new_pair;
+          queue_domain[0] <= take_domain;
+        end else begin
+          queue_pair[1] <= new_pair;
+          queue_domain[1] <= take_domain;
+        end
+      end
+    end
+  end
+
+  // STATUS
+  for (genvar d = 0; d < 3; d++) begin : g_status
+    logic queued;
+    assign queued = ((queue_count != 2'd0) && (queue_domain[0] == 2'(d)))
+                 || ((queue_count == 2'd2) && (queue_domain[1] == 2'(d)));
+    assign kill[d] = recording && ((state[d] == PAD) || (state[d] == DONE));
+    assign closed[d] = (state[d] == DONE) && !queued;
+  end
+
+endmodule
