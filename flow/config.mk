@@ -1,0 +1,59 @@
+export PLATFORM = asap7
+export DESIGN_NAME = masan_rpe
+export DESIGN_NICKNAME = masan_rpe
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# SOURCES
+# The macro models in rtl/macros are for simulation. Synthesis takes the
+# macros as black boxes from their Liberty views.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export MASAN_SDC = $(SDC_FILE)
+
+MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# The first threshold voltage gives the flops and the tie, hold and fill
+# cells. SLVT is kept out of synthesis by flow.mk and left to repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock adder map and ABC's generic pass give slow carry chains at this
+# size, so adders are left to the Liberty mapping.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/io.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_supply.tcl
+export SKIP_REPORT_METRICS ?= 0
+
+# CLOCK TREE
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20

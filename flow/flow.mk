@@ -1,0 +1,69 @@
+# OPENROAD-FLOW-SCRIPTS STAGES
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/masan_rpe/base
+FLOW_CHECKS = $(FLOW_WORK)/checks
+SIGNOFF_CONFIG = signoff/masan_rpe.toml
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQNx1. The platform's
+# list is repeated because a command-line value replaces it.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+
+# Later stages take the netlist that the synth target made. Their runs treat
+# the RTL as old, so that an edit cannot start a second synthesis there with
+# the wrong cell list.
+AFTER_SYNTH = $(foreach file,$(wildcard $(CURDIR)/rtl/*.sv),-o $(file)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+CHECK_STAGE = python3 scripts/check_stage.py $(FLOW_CHECKS)
+CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
+
+.PHONY: synth floorplan place early route final check-floorplan test-check-floorplan test-check-stage placed-image
+
+# SLVT stays out of synthesis and is left to timing repair.
+synth:
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL' synth
+
+floorplan: synth
+	$(ORFS) $(AFTER_SYNTH) floorplan
+	$(CHECK_STAGE) $(FLOW_RESULTS)/2_floorplan.odb constraints/func.sdc
+
+place: floorplan
+	$(ORFS) $(AFTER_SYNTH) place
+	$(CHECK_STAGE) $(FLOW_RESULTS)/3_place.odb constraints/func.sdc constraints/shift.sdc
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb flow/config.mk
+	$(MAKE) --no-print-directory early
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_WORK)/early
+
+route: place
+	$(ORFS) $(AFTER_SYNTH) route
+
+final: route
+	$(ORFS) $(AFTER_SYNTH) finish
+
+# FLOORPLAN CHECK
+check-floorplan:
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb flow/config.mk
+
+# The settings in tests/cases route signals up to M9, so the check must fail
+# on exactly that item.
+test-check-floorplan:
+	mkdir -p $(FLOW_CHECKS)
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb \
+	  tests/cases/floorplan_wrong_layer.mk > $(FLOW_CHECKS)/wrong_layer.txt; test $$? -eq 1
+	grep -q "^FAIL layers/MAX_ROUTING_LAYER" $(FLOW_CHECKS)/wrong_layer.txt
+
+# The constraints in tests/cases name a port that does not exist, so the
+# stage check must fail on reading them.
+test-check-stage:
+	mkdir -p $(FLOW_CHECKS)
+	$(CHECK_STAGE) $(FLOW_RESULTS)/3_place.odb tests/cases/unmatched_clock_port.sdc \
+	  > $(FLOW_CHECKS)/unmatched_port.txt; test $$? -eq 1
+	grep -q "^FAIL unmatched_clock_port.sdc: sdc: .*mclk_in" $(FLOW_CHECKS)/unmatched_port.txt
+
+# PICTURE
+placed-image:
+	openroad -python -no_splash -exit flow/scripts/placed_image.py $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.png

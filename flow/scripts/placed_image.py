@@ -1,0 +1,87 @@
+# PLACED LAYOUT PICTURE
+# openroad -python -exit flow/scripts/placed_image.py PLACED.odb OUT.png
+# Registers are coloured by clock (mclk blue, cclk red, nclk green, rclk
+# orange), other cells grey, macros dark, region outlines black.
+import struct
+import sys
+import zlib
+
+import odb
+
+WIDTH = 960
+COLOURS = {"mclk": (40, 90, 200), "cclk": (200, 50, 50), "nclk": (40, 150, 60), "rclk": (230, 140, 20)}
+LOGIC = (190, 190, 190)
+MACRO = (60, 60, 70)
+OUTLINE = (0, 0, 0)
+
+
+def clock_root(net):
+    for _ in range(8):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        net = None
+        for iterm in driver.getInst().getITerms():
+            if iterm.isInputSignal() and iterm.getMTerm().getName() in ("A", "CLK"):
+                net = iterm.getNet()
+    return None
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as output:
+        output.write(b"\x89PNG\r\n\x1a\n")
+        output.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        output.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        output.write(chunk(b"IEND", b""))
+
+
+database = odb.dbDatabase.create()
+database = odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = WIDTH / die.dx()
+height = int(die.dy() * scale) + 1
+pixels = bytearray(b"\xff" * (WIDTH * height * 3))
+
+
+def fill(box, colour, outline_only=False):
+    x0 = max(0, int((box[0] - die.xMin()) * scale))
+    x1 = min(WIDTH - 1, int((box[2] - die.xMin()) * scale))
+    y0 = max(0, int((die.yMax() - box[3]) * scale))
+    y1 = min(height - 1, int((die.yMax() - box[1]) * scale))
+    for y in range(y0, y1 + 1):
+        for x in range(x0, x1 + 1):
+            if outline_only and y not in (y0, y1) and x not in (x0, x1):
+                continue
+            offset = (y * WIDTH + x) * 3
+            pixels[offset:offset + 3] = bytes(colour)
+
+
+for inst in block.getInsts():
+    box = inst.getBBox()
+    corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    master = inst.getMaster()
+    if master.isBlock():
+        fill(corners, MACRO)
+    elif master.isSequential() and inst.findITerm("CLK") is not None:
+        fill(corners, COLOURS.get(clock_root(inst.findITerm("CLK").getNet()), LOGIC))
+    elif not master.isFiller() and master.getType() != "CORE_WELLTAP":
+        fill(corners, LOGIC)
+
+for region in block.getRegions():
+    for box in region.getBoundaries():
+        fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), OUTLINE, outline_only=True)
+core = block.getCoreArea()
+fill((core.xMin(), core.yMin(), core.xMax(), core.yMax()), OUTLINE, outline_only=True)
+
+write_png(sys.argv[2], WIDTH, height, pixels)

@@ -1,0 +1,59 @@
+# Facts about one stage's database under one mode's constraints, printed in
+# sections for check_stage.py to judge.
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CHECK_ODB)
+
+puts "== SDC"
+read_sdc $::env(CHECK_SDC)
+puts "== END SDC"
+
+puts "== CHECK_SETUP"
+check_setup -verbose
+puts "== END CHECK_SETUP"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+puts "== MACROS"
+puts [format "core %d %d %d %d" [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "macro %s %s %s %d %d %d %d" [$inst getName] [$inst getOrient] [$inst getPlacementStatus] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+puts "== END MACROS"
+
+puts "== SUPPLY"
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected [$inst getName] [[$iterm getMTerm] getName]"
+    }
+  }
+}
+# check_power_grid misreads macro pins while the cells are unplaced, so the
+# grid is judged from placement on.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+foreach net {VDD VSS} {
+  if {$unplaced > 0} {
+    puts "unjudged $net grid, $unplaced cells unplaced"
+  } elseif {[$block findNet $net] eq "NULL"} {
+    puts "missing $net"
+  } elseif {[llength [[$block findNet $net] getSWires]] == 0} {
+    puts "nogrid $net"
+  } elseif {[catch {check_power_grid -net $net} message]} {
+    puts "grid $net [string map {"\n" " "} $message]"
+  }
+}
+puts "== END SUPPLY"
+puts "== DONE"

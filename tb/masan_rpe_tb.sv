@@ -1,0 +1,2255 @@
+// Self-checking top-level testbench of the replay engine.
+module masan_rpe_tb;
+  import masan_tb_pkg::*;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_RECORD = 1;
+  localparam int MODE_REPLAY = 2;
+
+  localparam int CLOSE_NONE = -1;
+
+  // CLOCKS
+  logic mclk = 1'b0;
+  logic cclk = 1'b0;
+  logic nclk = 1'b0;
+  logic rclk = 1'b0;
+
+  real mclk_period = 1.0;
+  real period [3] = '{0.8333, 1.25, 1.0};
+  real jitter = 0.004;
+
+  initial begin
+    real edge_time;
+    void'($value$plusargs("period_ns=%f", mclk_period));
+    period[2] = mclk_period;
+    edge_time = 0.311;
+    forever begin
+      #(edge_time + jitter * ($urandom_range(2000, 0) / 1000.0 - 1.0) - $realtime);
+      mclk = ~mclk;
+      edge_time += mclk_period / 2.0;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    edge_time = 0.173;
+    forever begin
+      #(edge_time + jitter * ($urandom_range(2000, 0) / 1000.0 - 1.0) - $realtime);
+      cclk = ~cclk;
+      edge_time += 0.8333 / 2.0;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    edge_time = 0.457;
+    forever begin
+      #(edge_time + jitter * ($urandom_range(2000, 0) / 1000.0 - 1.0) - $realtime);
+      nclk = ~nclk;
+      edge_time += 1.25 / 2.0;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    edge_time = 2.713;
+    forever begin
+      #(edge_time + jitter * ($urandom_range(2000, 0) / 1000.0 - 1.0) - $realtime);
+      rclk = ~rclk;
+      edge_time += 5.0;
+    end
+  end
+
+  // RESETS AND PORTS
+  logic         mrst_n = 1'b0;
+  logic         crst_n = 1'b0;
+  logic         nrst_n = 1'b0;
+  logic         rrst_n = 1'b0;
+
+  logic [59:0]  cpu_tap_ptr;
+  logic [59:0]  noc_tap_ptr;
+  logic [39:0]  mem_tap_ptr;
+  logic         cpu_start;
+  logic         noc_start;
+  logic         mem_start;
+  logic [59:0]  cpu_force_ptr;
+  logic [11:0]  cpu_force_en;
+  logic         cpu_match;
+  logic         cpu_stall;
+  logic [59:0]  noc_force_ptr;
+  logic [11:0]  noc_force_en;
+  logic         noc_match;
+  logic         noc_stall;
+  logic [39:0]  mem_force_ptr;
+  logic [7:0]   mem_force_en;
+  logic         mem_match;
+  logic         mem_stall;
+
+  logic [3:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic         reg_req = 1'b0;           // driven at the falling edge of rclk
+  logic         reg_we = 1'b0;
+  logic [9:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic [7:0]   scan_out;
+
+  masan_rpe dut (
+    .mclk          (mclk),
+    .cclk          (cclk),
+    .nclk          (nclk),
+    .rclk          (rclk),
+    .mrst_n        (mrst_n),
+    .crst_n        (crst_n),
+    .nrst_n        (nrst_n),
+    .rrst_n        (rrst_n),
+    .cpu_tap_ptr   (cpu_tap_ptr),
+    .noc_tap_ptr   (noc_tap_ptr),
+    .mem_tap_ptr   (mem_tap_ptr),
+    .cpu_start     (cpu_start),
+    .noc_start     (noc_start),
+    .mem_start     (mem_start),
+    .cpu_force_ptr (cpu_force_ptr),
+    .cpu_force_en  (cpu_force_en),
+    .cpu_match     (cpu_match),
+    .cpu_stall     (cpu_stall),
+    .noc_force_ptr (noc_force_ptr),
+    .noc_force_en  (noc_force_en),
+    .noc_match     (noc_match),
+    .noc_stall     (noc_stall),
+    .mem_force_ptr (mem_force_ptr),
+    .mem_force_en  (mem_force_en),
+    .mem_match     (mem_match),
+    .mem_stall     (mem_stall),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // QUEUES BETWEEN THE DOMAINS
+  // Queues 0-3 cpu to noc, 4-7 noc to cpu, 8-9 cpu to mem, 10-11 mem to cpu, 12-13 noc to mem, 14-15 mem to noc.
+  // cpu lane i is queue i, noc lanes 0-7 are queues 0-7 and 8-11 are 12-15, mem lane j is queue 8+j.
+  logic [59:0] cpu_own_gray;
+  logic [59:0] cpu_own_bin;
+  logic [59:0] noc_own_gray;
+  logic [59:0] noc_own_bin;
+  logic [39:0] mem_own_gray;
+  logic [39:0] mem_own_bin;
+  logic [59:0] cpu_model_tap;
+  logic [59:0] noc_model_tap;
+  logic [39:0] mem_model_tap;
+  logic        cpu_model_start;
+  logic        noc_model_start;
+  logic        mem_model_start;
+
+  masan_tb_domain #(
+    .DOMAIN (0),
+    .LANES  (12),
+    .WRITER (12'h30F)
+  ) cpu (
+    .clk       (cclk),
+    .far_gray  ({mem_own_gray[19:0], noc_own_gray[39:0]}),
+    .far_bin   ({mem_own_bin[19:0], noc_own_bin[39:0]}),
+    .force_ptr (cpu_force_ptr),
+    .force_en  (cpu_force_en),
+    .match     (cpu_match),
+    .stall     (cpu_stall),
+    .tap_ptr   (cpu_model_tap),
+    .own_gray  (cpu_own_gray),
+    .own_bin   (cpu_own_bin),
+    .start     (cpu_model_start)
+  );
+
+  masan_tb_domain #(
+    .DOMAIN (1),
+    .LANES  (12),
+    .WRITER (12'h3F0)
+  ) noc (
+    .clk       (nclk),
+    .far_gray  ({mem_own_gray[39:20], cpu_own_gray[39:0]}),
+    .far_bin   ({mem_own_bin[39:20], cpu_own_bin[39:0]}),
+    .force_ptr (noc_force_ptr),
+    .force_en  (noc_force_en),
+    .match     (noc_match),
+    .stall     (noc_stall),
+    .tap_ptr   (noc_model_tap),
+    .own_gray  (noc_own_gray),
+    .own_bin   (noc_own_bin),
+    .start     (noc_model_start)
+  );
+
+  masan_tb_domain #(
+    .DOMAIN (2),
+    .LANES  (8),
+    .WRITER (12'h0CC)
+  ) mem (
+    .clk       (mclk),
+    .far_gray  ({noc_own_gray[59:40], cpu_own_gray[59:40]}),
+    .far_bin   ({noc_own_bin[59:40], cpu_own_bin[59:40]}),
+    .force_ptr (mem_force_ptr),
+    .force_en  (mem_force_en),
+    .match     (mem_match),
+    .stall     (mem_stall),
+    .tap_ptr   (mem_model_tap),
+    .own_gray  (mem_own_gray),
+    .own_bin   (mem_own_bin),
+    .start     (mem_model_start)
+  );
+
+  // VECTOR PORTS
+  bit          vector_mode [3] = '{0, 0, 0};
+  logic [59:0] cpu_vector_tap;
+  logic [59:0] noc_vector_tap;
+  logic [39:0] mem_vector_tap;
+  logic        cpu_vector_start;
+  logic        noc_vector_start;
+  logic        mem_vector_start;
+
+  masan_tb_vector #(
+    .DOMAIN (0),
+    .LANES  (12)
+  ) cpu_vector (
+    .clk       (cclk),
+    .force_ptr (cpu_force_ptr),
+    .force_en  (cpu_force_en),
+    .match     (cpu_match),
+    .stall     (cpu_stall),
+    .tap_ptr   (cpu_vector_tap),
+    .start     (cpu_vector_start)
+  );
+
+  masan_tb_vector #(
+    .DOMAIN (1),
+    .LANES  (12)
+  ) noc_vector (
+    .clk       (nclk),
+    .force_ptr (noc_force_ptr),
+    .force_en  (noc_force_en),
+    .match     (noc_match),
+    .stall     (noc_stall),
+    .tap_ptr   (noc_vector_tap),
+    .start     (noc_vector_start)
+  );
+
+  masan_tb_vector #(
+    .DOMAIN (2),
+    .LANES  (8)
+  ) mem_vector (
+    .clk       (mclk),
+    .force_ptr (mem_force_ptr),
+    .force_en  (mem_force_en),
+    .match     (mem_match),
+    .stall     (mem_stall),
+    .tap_ptr   (mem_vector_tap),
+    .start     (mem_vector_start)
+  );
+
+  assign cpu_tap_ptr = vector_mode[0] ? cpu_vector_tap : cpu_model_tap;
+  assign noc_tap_ptr = vector_mode[1] ? noc_vector_tap : noc_model_tap;
+  assign mem_tap_ptr = vector_mode[2] ? mem_vector_tap : mem_model_tap;
+  assign cpu_start = vector_mode[0] ? cpu_vector_start : cpu_model_start;
+  assign noc_start = vector_mode[1] ? noc_vector_start : noc_model_start;
+  assign mem_start = vector_mode[2] ? mem_vector_start : mem_model_start;
+
+  // AXI4 SUBORDINATE, RESET WITH MRST_N
+  masan_tb_axi_mem axi (
+    .clk     (mclk),
+    .rst_n   (mrst_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH FAIL %0t: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic int all_errors();
+    return errors + axi.errors + cpu.errors + noc.errors + mem.errors + cpu_vector.errors + noc_vector.errors +
+           mem_vector.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = all_errors();
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // REGISTER PORT PROTOCOL
+  bit      rclk_reset_seen = 0;
+  int      rclk_reset_edges = 0;
+  bit      previous_req = 0;
+  bit      previous_ack = 0;
+  logic [31:0] previous_rdata = '0;
+
+  always @(posedge rclk) begin
+    if (!rrst_n) begin
+      if (rclk_reset_edges >= 1 && reg_ack) begin
+        fail("reg_ack high in rrst_n reset");
+      end
+      rclk_reset_edges++;
+      rclk_reset_seen = 1;
+      previous_ack = 0;
+    end else if (rclk_reset_seen) begin
+      rclk_reset_edges = 0;
+      // A sample here shows what the block set at the previous edge, from the request it saw there.
+      if (reg_ack && !previous_ack && !previous_req) begin
+        fail("reg_ack rose without reg_req");
+      end
+      if (previous_ack && !reg_ack && previous_req) begin
+        fail("reg_ack fell while reg_req was high");
+      end
+      if (previous_ack && reg_ack && reg_rdata != previous_rdata) begin
+        fail("reg_rdata changed while reg_ack was high");
+      end
+      previous_req = reg_req;
+      previous_ack = reg_ack;
+      previous_rdata = reg_rdata;
+    end
+  end
+
+  // EAST OUTPUTS IN RESET
+  // Each domain's outputs are judged from the second edge of its reset on, which sees the first edge's values.
+  int reset_edges [3] = '{0, 0, 0};
+
+  always @(posedge cclk) begin
+    if (!crst_n) begin
+      if (reset_edges[0] >= 1 && (cpu_force_ptr != '0 || cpu_force_en != '0 || cpu_match || cpu_stall)) begin
+        fail("cpu east outputs not 0 in crst_n reset");
+      end
+      reset_edges[0]++;
+    end else begin
+      reset_edges[0] = 0;
+    end
+  end
+
+  always @(posedge nclk) begin
+    if (!nrst_n) begin
+      if (reset_edges[1] >= 1 && (noc_force_ptr != '0 || noc_force_en != '0 || noc_match || noc_stall)) begin
+        fail("noc east outputs not 0 in nrst_n reset");
+      end
+      reset_edges[1]++;
+    end else begin
+      reset_edges[1] = 0;
+    end
+  end
+
+  always @(posedge mclk) begin
+    if (!mrst_n) begin
+      if (reset_edges[2] >= 1 && (mem_force_ptr != '0 || mem_force_en != '0 || mem_match || mem_stall)) begin
+        fail("mem east outputs not 0 in mrst_n reset");
+      end
+      reset_edges[2]++;
+    end else begin
+      reset_edges[2] = 0;
+    end
+  end
+
+  // REGISTER ACCESS
+  realtime last_request_time = 0.0;
+  realtime last_ack_time = 0.0;
+  int      random_delay = 0;              // up to this many rclk cycles before each access
+
+  // One process drives the port, so that each access is a short call at its caller.
+  int          reg_requests = 0;
+  int          reg_served = 0;
+  bit          reg_command_write = 0;
+  logic [9:0]  reg_command_address = '0;
+  logic [31:0] reg_command_data = '0;
+  logic [31:0] reg_result = '0;
+
+  initial begin
+    forever begin
+      wait (reg_requests != reg_served);
+      reg_port_access(reg_command_write, reg_command_address, reg_command_data, reg_result);
+      reg_served = reg_requests;
+    end
+  end
+
+  task automatic reg_port_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                                 output logic [31:0] result);
+    int waited;
+    result = '0;
+    if (random_delay > 0) begin
+      repeat ($urandom_range(random_delay, 0)) @(negedge rclk);
+    end
+    // Every change is made at the falling edge, half a cycle from the block's sampling edge.
+    @(negedge rclk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge rclk);
+    reg_req = 1'b1;
+    last_request_time = $realtime;
+    waited = 0;
+    do begin
+      @(negedge rclk);
+      waited++;
+    end while (!reg_ack && waited < 500);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+      reg_req = 1'b0;
+      return;
+    end
+    last_ack_time = $realtime;
+    result = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge rclk);
+      waited++;
+    end while (reg_ack && waited < 500);
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stuck high after access to %h", address));
+    end
+  endtask
+
+  task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    reg_command_write = write;
+    reg_command_address = address;
+    reg_command_data = data;
+    reg_requests++;
+    wait (reg_served == reg_requests);
+    result = reg_result;
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, data, data);
+  endtask
+
+  task automatic reg_expect(input logic [9:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    end
+  endtask
+
+  // CONFIGURATION KEPT BY THE BENCH
+  logic [31:0] region_base [3] = '{32'h0000, 32'h1000, 32'h2000};
+  int          region_len [3] = '{4096, 4096, 4096};
+  int          seg_size [3] = '{12, 10, 10};
+  int          watermark [3] = '{16, 16, 14};
+  int          recorded_len [3] = '{0, 0, 0};
+
+  task automatic do_write_config(input bit with_recorded_len);
+    for (int d = 0; d < 3; d++) begin
+      reg_write(REG_REGION_BASE + 10'(d), region_base[d]);
+      reg_write(REG_REGION_LEN + 10'(d), 32'(region_len[d]));
+      reg_write(REG_SEG_SIZE + 10'(d), 32'(seg_size[d]));
+      reg_write(REG_WATERMARK + 10'(d), 32'(watermark[d]));
+      if (with_recorded_len) begin
+        reg_write(REG_RECORDED_LEN + 10'(d), 32'(recorded_len[d]));
+      end
+      axi.region_base[d] = {region_base[d], 8'h00};
+      axi.region_bursts[d] = region_len[d];
+      axi.read_bursts[d] = recorded_len[d];
+    end
+  endtask
+
+  function automatic void default_config();
+    for (int d = 0; d < 3; d++) begin
+      region_base[d] = 32'(d) * 32'h1000;
+      region_len[d] = 4096;
+    end
+    seg_size = '{12, 10, 10};
+    watermark = '{16, 16, 14};
+  endfunction
+
+  // DOMAIN MODEL ACCESS
+  function automatic void set_model_reset(input bit value);
+    cpu.model_reset = value;
+    noc.model_reset = value;
+    mem.model_reset = value;
+  endfunction
+
+  function automatic void set_launch(input int d, input bit value);
+    case (d)
+      0: cpu.launch = value;
+      1: noc.launch = value;
+      default: mem.launch = value;
+    endcase
+  endfunction
+
+  function automatic int domain_cycle(input int d);
+    case (d)
+      0: return cpu.cycle;
+      1: return noc.cycle;
+      default: return mem.cycle;
+    endcase
+  endfunction
+
+  function automatic void set_traffic(input int d, input logic [31:0] seed, input int write_prob, input int read_prob,
+                                      input real until_ns, input real burst_period_ns, input real burst_on_ns);
+    int until_cycle;
+    int burst_period;
+    int burst_on;
+    until_cycle = int'(until_ns / period[d]);
+    burst_period = int'(burst_period_ns / period[d]);
+    burst_on = int'(burst_on_ns / period[d]);
+    case (d)
+      0: begin
+        cpu.traffic_seed = seed;
+        cpu.write_prob = write_prob;
+        cpu.read_prob = read_prob;
+        cpu.active_until = until_cycle;
+        cpu.burst_period = burst_period;
+        cpu.burst_on = burst_on;
+      end
+      1: begin
+        noc.traffic_seed = seed;
+        noc.write_prob = write_prob;
+        noc.read_prob = read_prob;
+        noc.active_until = until_cycle;
+        noc.burst_period = burst_period;
+        noc.burst_on = burst_on;
+      end
+      default: begin
+        mem.traffic_seed = seed;
+        mem.write_prob = write_prob;
+        mem.read_prob = read_prob;
+        mem.active_until = until_cycle;
+        mem.burst_period = burst_period;
+        mem.burst_on = burst_on;
+      end
+    endcase
+  endfunction
+
+  function automatic void set_all_traffic(input logic [31:0] seed, input int write_prob, input int read_prob,
+                                          input real until_ns);
+    for (int d = 0; d < 3; d++) begin
+      set_traffic(d, seed, write_prob, read_prob, until_ns, 0.0, 0.0);
+    end
+  endfunction
+
+  function automatic int traffic_until(input int d);
+    case (d)
+      0: return cpu.active_until;
+      1: return noc.active_until;
+      default: return mem.active_until;
+    endcase
+  endfunction
+
+  // Every queue starts empty at this pointer in record and replay alike.
+  function automatic void set_queue_base(input int queue, input int base);
+    if (queue < 12) begin
+      cpu.lane_base[queue] = base;
+    end
+    if (queue < 8) begin
+      noc.lane_base[queue] = base;
+    end else if (queue >= 12) begin
+      noc.lane_base[queue - 4] = base;
+    end
+    if (queue >= 8) begin
+      mem.lane_base[queue - 8] = base;
+    end
+  endfunction
+
+  task automatic begin_run(input int mode);
+    cpu.mode = mode;
+    noc.mode = mode;
+    mem.mode = mode;
+    cpu.clear_logs();
+    noc.clear_logs();
+    mem.clear_logs();
+    if (mode == MODE_RECORD) begin
+      cpu.record_seen.delete();
+      noc.record_seen.delete();
+      mem.record_seen.delete();
+    end
+  endtask
+
+  function automatic void set_close_cycle(input int d, input int value);
+    case (d)
+      0: cpu.close_cycle = value;
+      1: noc.close_cycle = value;
+      default: mem.close_cycle = value;
+    endcase
+  endfunction
+
+  // A COPY OF ONE DOMAIN'S LOGS AND REFERENCE
+  logic [56:0] ref_data [$];
+  int          ref_cycle [$];
+  int          ref_clock [$];
+  int          ref_type [$];
+  bit          log_stall [$];
+  bit          log_match [$];
+  bit          log_force [$];
+  bit          log_applied [$];
+  realtime     log_time [$];
+  int          cycle_clock [$];
+
+  logic [56:0] actual_data [$];          // decoded words of the region, for the pre-advance words
+
+  task automatic fetch(input int d, input bit build);
+    case (d)
+      0: begin
+        if (build) begin
+          cpu.build_reference(actual_data);
+        end
+        ref_data = cpu.ref_data;
+        ref_cycle = cpu.ref_cycle;
+        ref_clock = cpu.ref_clock;
+        ref_type = cpu.ref_type;
+        log_stall = cpu.log_stall;
+        log_match = cpu.log_match;
+        log_force = cpu.log_force;
+        log_applied = cpu.log_applied;
+        log_time = cpu.log_time;
+        cycle_clock = cpu.cycle_clock;
+      end
+      1: begin
+        if (build) begin
+          noc.build_reference(actual_data);
+        end
+        ref_data = noc.ref_data;
+        ref_cycle = noc.ref_cycle;
+        ref_clock = noc.ref_clock;
+        ref_type = noc.ref_type;
+        log_stall = noc.log_stall;
+        log_match = noc.log_match;
+        log_force = noc.log_force;
+        log_applied = noc.log_applied;
+        log_time = noc.log_time;
+        cycle_clock = noc.cycle_clock;
+      end
+      default: begin
+        if (build) begin
+          mem.build_reference(actual_data);
+        end
+        ref_data = mem.ref_data;
+        ref_cycle = mem.ref_cycle;
+        ref_clock = mem.ref_clock;
+        ref_type = mem.ref_type;
+        log_stall = mem.log_stall;
+        log_match = mem.log_match;
+        log_force = mem.log_force;
+        log_applied = mem.log_applied;
+        log_time = mem.log_time;
+        cycle_clock = mem.cycle_clock;
+      end
+    endcase
+  endtask
+
+  // RESET OF THE WHOLE SOC
+  task automatic do_reset_all();
+    set_model_reset(1);
+    for (int d = 0; d < 3; d++) begin
+      set_launch(d, 0);
+    end
+    #(0.9 + $urandom_range(900, 0) / 1000.0);
+    mrst_n = 1'b0;
+    crst_n = 1'b0;
+    nrst_n = 1'b0;
+    rrst_n = 1'b0;
+    reg_req = 1'b0;
+    #(100.0 + $urandom_range(3000, 0) / 1000.0);
+    rrst_n = 1'b1;
+    #($urandom_range(2000, 100) / 1000.0);
+    mrst_n = 1'b1;
+    #($urandom_range(2000, 100) / 1000.0);
+    crst_n = 1'b1;
+    #($urandom_range(2000, 100) / 1000.0);
+    nrst_n = 1'b1;
+    #20.0;
+    set_model_reset(0);
+  endtask
+
+  // RECORD
+  realtime stop_request_time = 0.0;
+  realtime stop_ack_time = 0.0;
+  realtime launch_time [3] = '{0.0, 0.0, 0.0};
+  int      close_cycle [3] = '{0, 0, 0};
+  int      close_kind [3] = '{0, 0, 0};
+  int      prefix_words [3] = '{0, 0, 0};
+  int      stall_faults = 0;
+  int      most_pre_words = 0;
+
+  task automatic arm(input logic [31:0] ctrl);
+    axi.clear_counts();
+    axi.writes_allowed = (ctrl & CTRL_REP_ARM) == 0;
+    reg_write(REG_CTRL, ctrl);
+    // The arm level crosses into the domains in a few cycles; the acknowledge takes longer.
+    #30.0;
+  endtask
+
+  task automatic launch(input int d);
+    launch_time[d] = $realtime;
+    set_launch(d, 1);
+  endtask
+
+  task automatic launch_in_order(input int first, input int second, input int third, input real gap_ns);
+    launch(first);
+    #(gap_ns + $urandom_range(1000, 0) / 1000.0);
+    launch(second);
+    #(gap_ns + $urandom_range(1000, 0) / 1000.0);
+    launch(third);
+  endtask
+
+  // Waits until every domain has passed the given cycle beyond its traffic.
+  task automatic wait_quiet(input int extra, input real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while ($realtime < limit && (domain_cycle(0) < traffic_until(0) + extra ||
+           domain_cycle(1) < traffic_until(1) + extra || domain_cycle(2) < traffic_until(2) + extra)) begin
+      #20.0;
+    end
+    if ($realtime >= limit) begin
+      fail($sformatf("domains did not reach their quiet tail: cycles %0d %0d %0d", domain_cycle(0), domain_cycle(1),
+                     domain_cycle(2)));
+    end
+  endtask
+
+  task automatic do_request_stop();
+    logic [31:0] ignored;
+    reg_access(1'b1, REG_CTRL, CTRL_STOP, ignored);
+    stop_request_time = last_request_time;
+    stop_ack_time = last_ack_time;
+  endtask
+
+  // Polls CTRL until the hardware has cleared both arm bits.
+  task automatic do_wait_disarmed(input real timeout_ns, input string what);
+    logic [31:0] value;
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      reg_read(REG_CTRL, value);
+    end while ((value & 32'h3) != 0 && $realtime < limit);
+    if ((value & 32'h3) != 0) begin
+      fail($sformatf("%s: CTRL still armed (%h) after %0.0f ns", what, value, timeout_ns));
+    end
+  endtask
+
+  task automatic do_read_recorded_len();
+    logic [31:0] value;
+    for (int d = 0; d < 3; d++) begin
+      reg_read(REG_RECORDED_LEN + 10'(d), value);
+      recorded_len[d] = int'(value[19:0]);
+    end
+  endtask
+
+  // RECORD CHECK AGAINST THE REFERENCE
+  function automatic int compare_prefix(input int d, input logic [63:0] words [$], output int mismatch);
+    logic [56:0] data;
+    int i;
+    mismatch = -1;
+    for (i = 0; i < words.size(); i++) begin
+      void'(secded_decode(words[i], data));
+      if (data[1:0] == 2'(TAG_MARKER) && data[21:18] != 4'(KIND_START_LO) && data[21:18] != 4'(KIND_START_HI)) begin
+        break;
+      end
+      if (i >= ref_data.size() || words[i] != secded_encode(ref_data[i])) begin
+        mismatch = i;
+        break;
+      end
+    end
+    return i;
+  endfunction
+
+  task automatic do_check_record(input int d, input int expected_kind, input bit marker_optional,
+                                 input logic [29:0] error_bits);
+    logic [63:0] words [$];
+    logic [56:0] data;
+    logic [39:0] base;
+    int count;
+    int mismatch;
+    int status;
+    int previous_cycle;
+    int marker_cycle;
+    int kind;
+    int first_pad;
+    int after_ack;
+    string name;
+
+    name = $sformatf("record of domain %0d", d);
+    base = {region_base[d], 8'h00};
+    words.delete();
+    actual_data.delete();
+    for (int j = 0; j < 32 * recorded_len[d]; j++) begin
+      words.push_back(axi.word_at(base + 40'(8 * j)));
+      void'(secded_decode(words[j], data));
+      actual_data.push_back(data);
+    end
+    fetch(d, 1);
+
+    // CHECK BITS OF EVERY WORD
+    for (int j = 0; j < words.size(); j++) begin
+      status = secded_decode(words[j], data);
+      if (status != 0 || words[j] != secded_encode(data)) begin
+        fail($sformatf("%s: word %0d %h has wrong check bits", name, j, words[j]));
+        break;
+      end
+    end
+
+    // WORDS UP TO THE CLOSING MARKER
+    count = compare_prefix(d, words, mismatch);
+    case (d)
+      0: begin
+        stall_faults = cpu.stall_faults;
+        most_pre_words = cpu.most_pre_words;
+      end
+      1: begin
+        stall_faults = noc.stall_faults;
+        most_pre_words = noc.most_pre_words;
+      end
+      default: begin
+        stall_faults = mem.stall_faults;
+        most_pre_words = mem.most_pre_words;
+      end
+    endcase
+    if (stall_faults > 0) begin
+      fail($sformatf("%s: %0d stalls left more than 7 of movement for the next event word", name, stall_faults));
+    end
+    if (most_pre_words > 5) begin
+      fail($sformatf("%s: a stall wrote %0d pre-advance words, at most 5 are allowed", name, most_pre_words));
+    end
+    prefix_words[d] = count;
+    if (mismatch >= 0) begin
+      fail($sformatf("%s: word %0d is %s, expected %s", name, mismatch, word_text(words[mismatch][56:0]),
+                     mismatch < ref_data.size() ? word_text(ref_data[mismatch]) : "no word"));
+      for (int j = (mismatch > 2 ? mismatch - 2 : 0); j < mismatch + 3 && j < words.size(); j++) begin
+        $display("  word %0d: %s", j, word_text(words[j][56:0]));
+        if (j < ref_data.size()) begin
+          $display("  expected %s, domain cycle %0d at %0t", word_text(ref_data[j]), ref_cycle[j],
+                   log_time[ref_clock[j]]);
+        end
+      end
+      close_cycle[d] = 0;
+      return;
+    end
+    if (count < 2 && words.size() > 0) begin
+      fail($sformatf("%s: no START words", name));
+    end
+
+    // CLOSING MARKER
+    previous_cycle = count > 0 ? ref_cycle[count - 1] : 0;
+    close_kind[d] = CLOSE_NONE;
+    if (count == words.size()) begin
+      // Replay ends at the end-of-data marker that steering adds with delta 1.
+      close_cycle[d] = count > 0 ? ref_cycle[count - 1] + 1 : 0;
+      if (expected_kind != CLOSE_NONE && !marker_optional) begin
+        fail($sformatf("%s: %0d words and no closing marker", name, count));
+      end
+      return;
+    end
+    data = words[count][56:0];
+    kind = int'(data[21:18]);
+    close_kind[d] = kind;
+    marker_cycle = previous_cycle + int'(data[17:2]);
+    close_cycle[d] = marker_cycle;
+    if (kind != expected_kind) begin
+      fail($sformatf("%s: word %0d is %s, expected closing marker kind %0d", name, count, word_text(data),
+                     expected_kind));
+    end
+    if (int'(data[23:22]) != d || data[56:54] != 3'b000) begin
+      fail($sformatf("%s: closing marker %s has wrong domain or flags", name, word_text(data)));
+    end
+    if (kind == KIND_STOP) begin
+      if (data[53:24] != '0) begin
+        fail($sformatf("%s: STOP payload %h", name, data[53:24]));
+      end
+      if (count < ref_data.size() && ref_cycle[count] < marker_cycle) begin
+        fail($sformatf("%s: STOP on cycle %0d leaves out the word of cycle %0d", name, marker_cycle,
+                       ref_cycle[count]));
+      end
+      if (marker_cycle < cycle_clock.size()) begin
+        if (log_time[cycle_clock[marker_cycle]] < stop_request_time) begin
+          fail($sformatf("%s: STOP on cycle %0d, before the stop was requested", name, marker_cycle));
+        end
+        after_ack = 0;
+        for (int n = 0; n < marker_cycle; n++) begin
+          if (log_time[cycle_clock[n]] > stop_ack_time) begin
+            after_ack++;
+          end
+        end
+        if (after_ack > 16) begin
+          fail($sformatf("%s: STOP %0d domain cycles after the stop write was acknowledged", name, after_ack));
+        end
+      end else begin
+        fail($sformatf("%s: STOP on cycle %0d, which the domain never ran", name, marker_cycle));
+      end
+    end
+    if (kind == KIND_OVERFLOW) begin
+      // Replay is exact up to the first break, so the marker lands no later than the first lost word.
+      if (data[53:24] == '0) begin
+        fail($sformatf("%s: OVERFLOW with a count of 0", name));
+      end
+      if (count < ref_data.size() && marker_cycle > ref_cycle[count]) begin
+        fail($sformatf("%s: OVERFLOW at cycle %0d, after the first lost word at cycle %0d", name, marker_cycle,
+                       ref_cycle[count]));
+      end
+    end
+    if (kind == KIND_ERROR && data[53:24] != error_bits) begin
+      fail($sformatf("%s: ERROR payload %h, expected %h", name, data[53:24], error_bits));
+    end
+
+    // PAD TO THE END OF THE BURST
+    first_pad = count + 1;
+    for (int j = first_pad; j < words.size(); j++) begin
+      data = words[j][56:0];
+      if (data[1:0] != 2'(TAG_MARKER) || int'(data[21:18]) != KIND_PAD || int'(data[23:22]) != d ||
+          data[53:24] != '0 || data[56:54] != '0) begin
+        fail($sformatf("%s: word %0d after the closing marker is %s, expected PAD", name, j, word_text(data)));
+        break;
+      end
+    end
+  endtask
+
+  // Counts words of the reference before the closing marker, by type.
+  function automatic int count_type(input int d, input int word_type);
+    int total;
+    total = 0;
+    for (int j = 0; j < prefix_words[d] && j < ref_type.size(); j++) begin
+      if (ref_type[j] == word_type) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  int recorded_events [3] = '{0, 0, 0};
+  int recorded_pre [3] = '{0, 0, 0};
+  int recorded_quiet [3] = '{0, 0, 0};
+
+  // Counter registers after a record.
+  task automatic do_check_record_counters(input int d, input string what);
+    logic [31:0] events;
+    logic [31:0] stalls;
+    int stalled;
+    int stalled_before;
+    fetch(d, 0);
+    recorded_events[d] = count_type(d, 1);
+    recorded_pre[d] = count_type(d, 2);
+    recorded_quiet[d] = count_type(d, 3);
+    // Stalled cycles up to the closing marker's cycle, and up to the end of the log.
+    stalled = 0;
+    stalled_before = 0;
+    for (int k = 0; k < log_stall.size(); k++) begin
+      stalled += int'(log_stall[k]);
+      if (close_cycle[d] < cycle_clock.size() && k < cycle_clock[close_cycle[d]]) begin
+        stalled_before += int'(log_stall[k]);
+      end
+    end
+    if (close_cycle[d] >= cycle_clock.size()) begin
+      stalled_before = stalled;
+    end
+    reg_read(REG_EVENTS + 10'(d), events);
+    reg_read(REG_STALLS + 10'(d), stalls);
+    $display("%s domain %0d: %0d words, %0d events, %0d pre-advance, %0d quiet, %0d stalled cycles, EVENTS %0d STALLS %0d",
+             what, d, prefix_words[d], recorded_events[d], recorded_pre[d], recorded_quiet[d], stalled, events,
+             stalls);
+    // EVENTS may or may not count pre-advance and quiet words; the contract does not say.
+    if (int'(events) != recorded_events[d] &&
+        int'(events) != recorded_events[d] + recorded_pre[d] + recorded_quiet[d]) begin
+      fail($sformatf("%s domain %0d: EVENTS reads %0d, recorded %0d event words (%0d with pre-advance and quiet)",
+                     what, d, events, recorded_events[d], recorded_events[d] + recorded_pre[d] + recorded_quiet[d]));
+    end
+    if (int'(stalls) < stalled_before || int'(stalls) > stalled) begin
+      fail($sformatf("%s domain %0d: STALLS reads %0d, %0d cycles had the stall output high before the end, %0d in all",
+                     what, d, stalls, stalled_before, stalled));
+    end
+  endtask
+
+  // REPLAY
+  realtime end_time = 0.0;
+  int      end_domain = -1;
+
+  task automatic prepare_replay();
+    for (int d = 0; d < 3; d++) begin
+      set_close_cycle(d, close_cycle[d]);
+    end
+  endtask
+
+  // Polls STATUS until REPLAY_END, then lets every domain run past the end.
+  task automatic do_wait_replay_end(input real timeout_ns, output logic [31:0] status);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (!status[6] && $realtime < limit);
+    if (!status[6]) begin
+      fail($sformatf("replay did not end within %0.0f ns, STATUS %h, cycles %0d %0d %0d", timeout_ns, status,
+                     domain_cycle(0), domain_cycle(1), domain_cycle(2)));
+    end
+    #100.0;
+  endtask
+
+  // The time at which the first domain reached its closing marker with its forces on.
+  function automatic realtime reach_time(input int d);
+    int fall;
+    case (d)
+      0: fall = cpu.fall_cycle;
+      1: fall = noc.fall_cycle;
+      default: fall = mem.fall_cycle;
+    endcase
+    if (close_cycle[d] >= cycle_clock.size() || (fall >= 0 && fall < close_cycle[d])) begin
+      return -1.0;
+    end
+    return log_time[cycle_clock[close_cycle[d]]];
+  endfunction
+
+  task automatic do_find_end_time();
+    realtime reached;
+    end_time = -1.0;
+    end_domain = -1;
+    for (int d = 0; d < 3; d++) begin
+      fetch(d, 0);
+      reached = reach_time(d);
+      if (reached >= 0.0 && (end_time < 0.0 || reached < end_time)) begin
+        end_time = reached;
+        end_domain = d;
+      end
+    end
+  endtask
+
+  // Forces stay on until the end and every output falls within eight cycles of it.
+  task automatic do_check_replay_end(input int d, input realtime end_at, input bit require_complete);
+    int fall;
+    int last_high;
+    int edges;
+    int matched;
+    int expected;
+    fetch(d, 0);
+    case (d)
+      0: begin
+        fall = cpu.fall_cycle;
+        matched = cpu.matched;
+      end
+      1: begin
+        fall = noc.fall_cycle;
+        matched = noc.matched;
+      end
+      default: begin
+        fall = mem.fall_cycle;
+        matched = mem.matched;
+      end
+    endcase
+    if (cycle_clock.size() == 0) begin
+      fail($sformatf("replay domain %0d: no domain cycle ran", d));
+      return;
+    end
+    if (fall >= 0 && end_at >= 0.0 && log_time[cycle_clock[fall]] < end_at) begin
+      fail($sformatf("replay domain %0d: force_en fell at cycle %0d, before the end at %0t", d, fall, end_at));
+    end
+    if (fall < 0) begin
+      fail($sformatf("replay domain %0d: force_en never fell", d));
+    end
+    if (end_at >= 0.0) begin
+      last_high = -1;
+      for (int k = 0; k < log_time.size(); k++) begin
+        if (log_force[k] || log_match[k] || log_stall[k]) begin
+          last_high = k;
+        end
+      end
+      edges = 0;
+      for (int k = 0; k <= last_high; k++) begin
+        if (log_time[k] > end_at) begin
+          edges++;
+        end
+      end
+      if (edges > 7) begin
+        fail($sformatf("replay domain %0d: an output was still high %0d edges after the end at %0t", d, edges,
+                       end_at));
+      end
+    end
+    expected = 0;
+    for (int j = 0; j < ref_type.size(); j++) begin
+      if (ref_type[j] == 1 && ref_cycle[j] < close_cycle[d]) begin
+        expected++;
+      end
+    end
+    $display("replay domain %0d: %0d of %0d recorded events matched, forces fell at cycle %0d", d, matched,
+             expected, fall);
+    if (require_complete && matched != expected) begin
+      fail($sformatf("replay domain %0d: %0d of %0d recorded events applied", d, matched, expected));
+    end
+  endtask
+
+  task automatic check_replay_status(input logic [31:0] status, input int domain, input int cause);
+    if (!status[6] || int'(status[8:7]) != domain || int'(status[11:9]) != cause) begin
+      fail($sformatf("STATUS %h: expected REPLAY_END from domain %0d with cause %0d", status, domain, cause));
+    end
+  endtask
+
+  // THROUGHPUT
+  real record_rate = 0.0;
+  real replay_rate = 0.0;
+
+  task automatic do_measure_record(input realtime from_time, input realtime to_time);
+    int words;
+    words = 0;
+    for (int d = 0; d < 3; d++) begin
+      fetch(d, 0);
+      for (int j = 2; j < ref_data.size(); j++) begin
+        if (ref_clock[j] < log_time.size() && log_time[ref_clock[j]] >= from_time &&
+            log_time[ref_clock[j]] < to_time) begin
+          words++;
+        end
+      end
+    end
+    record_rate = words / ((to_time - from_time) / mclk_period);
+  endtask
+
+  task automatic do_measure_replay(input realtime from_time, input realtime to_time);
+    int words;
+    words = 0;
+    for (int d = 0; d < 3; d++) begin
+      fetch(d, 0);
+      for (int k = 0; k < log_time.size(); k++) begin
+        if (log_applied[k] && log_time[k] >= from_time && log_time[k] < to_time) begin
+          words++;
+        end
+      end
+    end
+    replay_rate = words / ((to_time - from_time) / mclk_period);
+  endtask
+
+  // CHECK AND SEQUENCE SERVER
+  // Long procedures run in this one process and are called through short requests, which keeps the
+  // simulation model small.
+  localparam int OP_WRITE_CONFIG = 0;
+  localparam int OP_RESET_ALL = 1;
+  localparam int OP_REQUEST_STOP = 2;
+  localparam int OP_WAIT_DISARMED = 3;
+  localparam int OP_READ_RECORDED_LEN = 4;
+  localparam int OP_CHECK_RECORD = 5;
+  localparam int OP_CHECK_COUNTERS = 6;
+  localparam int OP_WAIT_REPLAY_END = 7;
+  localparam int OP_FIND_END_TIME = 8;
+  localparam int OP_CHECK_REPLAY_END = 9;
+  localparam int OP_MEASURE_RECORD = 10;
+  localparam int OP_MEASURE_REPLAY = 11;
+  localparam int OP_CHECK_ALL_RECORDS = 12;
+  localparam int OP_CHECK_REPLAY_ALL = 13;
+  localparam int OP_CHECK_RESET_VALUES = 14;
+  localparam int OP_STALLED_CYCLES = 15;
+  localparam int OP_STALL_HISTOGRAM = 16;
+  localparam int OP_EVENT_ON_CYCLE_ONE = 17;
+  localparam int OP_REFERENCE_CYCLE = 18;
+
+  int          job_requests = 0;
+  int          job_served = 0;
+  int          job_op = 0;
+  int          job_a = 0;
+  int          job_b = 0;
+  int          job_c = 0;
+  int          job_e = 0;
+  logic [31:0] job_word = '0;
+  realtime     job_t0 = 0.0;
+  realtime     job_t1 = 0.0;
+  string       job_text = "";
+  int          job_result = 0;
+  logic [31:0] job_status = '0;
+  int          histogram [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  task automatic job(input int op, input int a, input int b, input int c, input int e, input logic [31:0] word,
+                     input realtime t0, input realtime t1, input string text);
+    job_op = op;
+    job_a = a;
+    job_b = b;
+    job_c = c;
+    job_e = e;
+    job_word = word;
+    job_t0 = t0;
+    job_t1 = t1;
+    job_text = text;
+    job_requests++;
+    wait (job_served == job_requests);
+  endtask
+
+  initial begin
+    forever begin
+      wait (job_requests != job_served);
+      case (job_op)
+        OP_WRITE_CONFIG: do_write_config(job_a != 0);
+        OP_RESET_ALL: do_reset_all();
+        OP_REQUEST_STOP: do_request_stop();
+        OP_WAIT_DISARMED: do_wait_disarmed(job_t0, job_text);
+        OP_READ_RECORDED_LEN: do_read_recorded_len();
+        OP_CHECK_RECORD: do_check_record(job_a, job_b, job_c != 0, job_word[29:0]);
+        OP_CHECK_COUNTERS: do_check_record_counters(job_a, job_text);
+        OP_WAIT_REPLAY_END: do_wait_replay_end(job_t0, job_status);
+        OP_FIND_END_TIME: do_find_end_time();
+        OP_CHECK_REPLAY_END: do_check_replay_end(job_a, job_t0, job_b != 0);
+        OP_MEASURE_RECORD: do_measure_record(job_t0, job_t1);
+        OP_MEASURE_REPLAY: do_measure_replay(job_t0, job_t1);
+        OP_CHECK_ALL_RECORDS: do_check_all_records(job_text);
+        OP_CHECK_REPLAY_ALL: do_check_replay_all(job_a != 0, job_word, job_b);
+        OP_CHECK_RESET_VALUES: do_check_reset_values(job_word[9:0]);
+        OP_STALLED_CYCLES: do_stalled_cycles(job_a, job_result);
+        OP_STALL_HISTOGRAM: do_stall_histogram();
+        OP_EVENT_ON_CYCLE_ONE: do_event_on_cycle_one(job_result);
+        OP_REFERENCE_CYCLE: do_reference_cycle(job_a, job_b, job_result);
+        default: fail($sformatf("unknown server request %0d", job_op));
+      endcase
+      job_served = job_requests;
+    end
+  end
+
+  task automatic write_config(input bit with_recorded_len);
+    job(OP_WRITE_CONFIG, int'(with_recorded_len), 0, 0, 0, '0, 0.0, 0.0, "");
+  endtask
+
+  task automatic reset_all();
+    job(OP_RESET_ALL, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+  endtask
+
+  task automatic request_stop();
+    job(OP_REQUEST_STOP, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+  endtask
+
+  task automatic wait_disarmed(input real timeout_ns, input string what);
+    job(OP_WAIT_DISARMED, 0, 0, 0, 0, '0, timeout_ns, 0.0, what);
+  endtask
+
+  task automatic read_recorded_len();
+    job(OP_READ_RECORDED_LEN, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+  endtask
+
+  task automatic check_record(input int d, input int expected_kind, input bit marker_optional,
+                              input logic [29:0] error_bits);
+    job(OP_CHECK_RECORD, d, expected_kind, int'(marker_optional), 0, 32'(error_bits), 0.0, 0.0, "");
+  endtask
+
+  task automatic check_record_counters(input int d, input string what);
+    job(OP_CHECK_COUNTERS, d, 0, 0, 0, '0, 0.0, 0.0, what);
+  endtask
+
+  task automatic wait_replay_end(input real timeout_ns, output logic [31:0] status);
+    job(OP_WAIT_REPLAY_END, 0, 0, 0, 0, '0, timeout_ns, 0.0, "");
+    status = job_status;
+  endtask
+
+  task automatic find_end_time();
+    job(OP_FIND_END_TIME, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+  endtask
+
+  task automatic check_replay_end(input int d, input realtime end_at, input bit require_complete);
+    job(OP_CHECK_REPLAY_END, d, int'(require_complete), 0, 0, '0, end_at, 0.0, "");
+  endtask
+
+  task automatic measure_record(input realtime from_time, input realtime to_time);
+    job(OP_MEASURE_RECORD, 0, 0, 0, 0, '0, from_time, to_time, "");
+  endtask
+
+  task automatic measure_replay(input realtime from_time, input realtime to_time);
+    job(OP_MEASURE_REPLAY, 0, 0, 0, 0, '0, from_time, to_time, "");
+  endtask
+
+  task automatic check_all_records(input string what);
+    job(OP_CHECK_ALL_RECORDS, 0, 0, 0, 0, '0, 0.0, 0.0, what);
+  endtask
+
+  task automatic check_replay_all(input bit require_complete, input logic [31:0] status, input int cause);
+    job(OP_CHECK_REPLAY_ALL, int'(require_complete), cause, 0, 0, status, 0.0, 0.0, "");
+  endtask
+
+  task automatic check_reset_values(input logic [9:0] skip);
+    job(OP_CHECK_RESET_VALUES, 0, 0, 0, 0, 32'(skip), 0.0, 0.0, "");
+  endtask
+
+  task automatic stalled_cycles(input int d, output int count);
+    job(OP_STALLED_CYCLES, d, 0, 0, 0, '0, 0.0, 0.0, "");
+    count = job_result;
+  endtask
+
+  task automatic stall_histogram();
+    job(OP_STALL_HISTOGRAM, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+  endtask
+
+  task automatic event_on_cycle_one(output int found);
+    job(OP_EVENT_ON_CYCLE_ONE, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    found = job_result;
+  endtask
+
+  task automatic reference_cycle(input int d, input int index, output int value);
+    job(OP_REFERENCE_CYCLE, d, index, 0, 0, '0, 0.0, 0.0, "");
+    value = job_result;
+  endtask
+
+  // LOG QUERIES
+  task automatic do_stalled_cycles(input int d, output int count);
+    fetch(d, 0);
+    count = 0;
+    for (int k = 0; k < log_stall.size(); k++) begin
+      count += int'(log_stall[k]);
+    end
+  endtask
+
+  // Stall runs in replay that end in a matched domain cycle.
+  task automatic do_stall_histogram();
+    int run_length;
+    for (int i = 0; i < 8; i++) begin
+      histogram[i] = 0;
+    end
+    for (int d = 0; d < 3; d++) begin
+      fetch(d, 0);
+      run_length = 0;
+      for (int k = 0; k < log_stall.size(); k++) begin
+        if (log_stall[k]) begin
+          run_length++;
+        end else begin
+          if (run_length > 0 && log_match[k] && log_force[k]) begin
+            histogram[run_length > 7 ? 7 : run_length]++;
+          end
+          run_length = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic do_event_on_cycle_one(output int found);
+    found = 0;
+    for (int d = 0; d < 3; d++) begin
+      fetch(d, 0);
+      for (int j = 0; j < ref_cycle.size(); j++) begin
+        if (ref_type[j] == 1 && ref_cycle[j] == 1) begin
+          found = 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic do_reference_cycle(input int d, input int index, output int value);
+    fetch(d, 0);
+    value = index < ref_cycle.size() ? ref_cycle[index] : -1;
+  endtask
+
+  // COMMON FLOWS
+  task automatic start_soc();
+    reset_all();
+    reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after reset");
+    write_config(0);
+  endtask
+
+  // A record whose traffic stops well before STOP, so that replay can apply every event.
+  task automatic record_quiet_tail(input logic [31:0] seed, input int write_prob, input int read_prob,
+                                   input real traffic_ns, input int order [3], input real gap_ns);
+    start_soc();
+    set_all_traffic(seed, write_prob, read_prob, traffic_ns);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(order[0], order[1], order[2], gap_ns);
+    wait_quiet(400, traffic_ns * 6.0 + 20000.0);
+    request_stop();
+    wait_disarmed(5000.0, "record");
+    read_recorded_len();
+  endtask
+
+  task automatic do_check_all_records(input string what);
+    for (int d = 0; d < 3; d++) begin
+      do_check_record(d, KIND_STOP, 0, '0);
+      do_check_record_counters(d, what);
+    end
+  endtask
+
+  task automatic replay_run(input int order [3], input real gap_ns, input real timeout_ns,
+                            output logic [31:0] status);
+    reset_all();
+    write_config(1);
+    axi.clear_counts();
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    // Let the fill reach every scheduler before the starts.
+    #500.0;
+    launch_in_order(order[0], order[1], order[2], gap_ns);
+    wait_replay_end(timeout_ns, status);
+  endtask
+
+  task automatic do_check_replay_all(input bit require_complete, input logic [31:0] status, input int cause);
+    do_find_end_time();
+    if (end_domain < 0) begin
+      fail("replay: no domain reached its closing marker with its forces on");
+    end
+    for (int d = 0; d < 3; d++) begin
+      do_check_replay_end(d, end_time, require_complete);
+    end
+    check_replay_status(status, end_domain, cause);
+  endtask
+
+  // TESTS
+  string test_name = "record";
+  real   watchdog_ns = 200000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running at %0t", test_name, $realtime));
+    finish_run();
+  end
+
+  task automatic test_record();
+    logic [31:0] status;
+    record_quiet_tail(32'h5A17, 110, 150, 2500.0, '{0, 1, 2}, 3.1);
+    check_all_records("record");
+    reg_read(REG_STATUS, status);
+    if (status[5:0] != 6'b111_000 || status[29:16] != '0) begin
+      fail($sformatf("STATUS after record %h: expected every domain ended and no error", status));
+    end
+
+    // STOP IN MID-TRAFFIC, HEAVIER LOAD
+    start_soc();
+    set_all_traffic(32'hC0FFEE, 200, 220, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(2, 0, 1, 5.3);
+    #2500.0;
+    request_stop();
+    wait_disarmed(5000.0, "record mid-traffic");
+    read_recorded_len();
+    check_all_records("record mid-traffic");
+  endtask
+
+  task automatic test_replay();
+    logic [31:0] status;
+    record_quiet_tail(32'h77AA, 140, 170, 2500.0, '{0, 1, 2}, 2.3);
+    check_all_records("record");
+    replay_run('{2, 1, 0}, 4.7, 20000.0, status);
+    check_replay_all(1, status, CAUSE_STOP);
+
+    // STOP IN MID-TRAFFIC
+    start_soc();
+    set_all_traffic(32'h1234, 180, 200, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(1, 2, 0, 3.7);
+    #2000.0;
+    request_stop();
+    wait_disarmed(5000.0, "record mid-traffic");
+    read_recorded_len();
+    check_all_records("record mid-traffic");
+    replay_run('{0, 2, 1}, 1.3, 20000.0, status);
+    check_replay_all(0, status, CAUSE_STOP);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] status;
+    realtime first;
+    start_soc();
+    axi.gap_period = 1500;
+    axi.gap_length = 300;
+    set_all_traffic(32'hBEEF, 256, 256, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.1);
+    first = $realtime;
+    #8000.0;
+    request_stop();
+    wait_disarmed(10000.0, "workload record");
+    read_recorded_len();
+    check_all_records("workload record");
+    measure_record(first + 1000.0, first + 7000.0);
+
+    replay_run('{1, 0, 2}, 2.9, 40000.0, status);
+    check_replay_all(0, status, CAUSE_STOP);
+    first = launch_time[2];
+    if (end_time - first < 3000.0) begin
+      fail($sformatf("workload replay ended after %0.0f ns, too short to measure", end_time - first));
+    end else begin
+      measure_replay(first + 1000.0, end_time - 500.0);
+    end
+    $display("FIGURE record_events_per_cycle %0.3f", record_rate);
+    $display("FIGURE replay_events_per_cycle %0.3f", replay_rate);
+  endtask
+
+  task automatic test_overload();
+    logic [31:0] status;
+    int pre;
+    // A small cpu segment and a refresh gap hold the cpu domain in record stall while the noc fills its queues.
+    start_soc();
+    seg_size[0] = 2;
+    write_config(0);
+    axi.gap_period = 2000;
+    axi.gap_length = 300;
+    set_all_traffic(32'h0FF1CE, 256, 256, 5000.0);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 0.7);
+    wait_quiet(300, 40000.0);
+    request_stop();
+    wait_disarmed(10000.0, "overload record");
+    read_recorded_len();
+    check_all_records("overload record");
+    pre = recorded_pre[0] + recorded_pre[1] + recorded_pre[2];
+    if (pre == 0) begin
+      fail("overload: no pre-advance word was recorded, the case was not reached");
+    end
+    replay_run('{2, 0, 1}, 3.3, 40000.0, status);
+    check_replay_all(1, status, CAUSE_STOP);
+    seg_size[0] = 12;
+  endtask
+
+  task automatic test_drop();
+    logic [31:0] status;
+    int stalled;
+    bit overflowed;
+    start_soc();
+    set_all_traffic(32'hD809, 256, 256, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM | CTRL_DROP);
+    launch_in_order(0, 1, 2, 2.1);
+    #4000.0;
+    request_stop();
+    wait_disarmed(10000.0, "drop record");
+    read_recorded_len();
+    reg_read(REG_STATUS, status);
+    overflowed = 0;
+    for (int d = 0; d < 3; d++) begin
+      if (status[23 + d]) begin
+        overflowed = 1;
+        check_record(d, KIND_OVERFLOW, 0, '0);
+      end else begin
+        check_record(d, KIND_STOP, 0, '0);
+      end
+      stalled_cycles(d, stalled);
+      if (stalled != 0) begin
+        fail($sformatf("drop mode: domain %0d stalled %0d cycles in record", d, stalled));
+      end
+    end
+    if (!overflowed) begin
+      fail($sformatf("drop mode: no domain overflowed, STATUS %h", status));
+    end
+    replay_run('{0, 1, 2}, 1.9, 40000.0, status);
+    find_end_time();
+    for (int d = 0; d < 3; d++) begin
+      check_replay_end(d, end_time, 0);
+    end
+    if (end_domain >= 0) begin
+      check_replay_status(status, end_domain, close_kind[end_domain] == KIND_OVERFLOW ? CAUSE_OVERFLOW : CAUSE_STOP);
+      if (close_kind[end_domain] != KIND_OVERFLOW) begin
+        fail($sformatf("drop replay ended at a STOP of domain %0d", end_domain));
+      end
+    end else begin
+      fail("drop replay: no domain reached its closing marker");
+    end
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] status;
+    record_quiet_tail(32'h51A1, 200, 230, 3000.0, '{0, 1, 2}, 1.7);
+    check_all_records("stalls record");
+    // Delay a pointer in its synchronizer for 1, 2 or 5 cycles at points of the replay.
+    for (int k = 0; k < 24; k++) begin
+      cpu.hold_at.push_back(150 + 110 * k);
+      cpu.hold_lane.push_back(k % 12);
+      cpu.hold_length.push_back(k % 3 == 0 ? 1 : (k % 3 == 1 ? 2 : 5));
+      noc.hold_at.push_back(120 + 80 * k);
+      noc.hold_lane.push_back((k * 5) % 12);
+      noc.hold_length.push_back(k % 3 == 0 ? 5 : (k % 3 == 1 ? 1 : 2));
+      mem.hold_at.push_back(130 + 90 * k);
+      mem.hold_lane.push_back((k * 3) % 8);
+      mem.hold_length.push_back(k % 3 == 0 ? 2 : (k % 3 == 1 ? 5 : 1));
+    end
+    replay_run('{1, 2, 0}, 2.2, 20000.0, status);
+    check_replay_all(1, status, CAUSE_STOP);
+    stall_histogram();
+    $display("replay stall runs before a match, lengths 1 to 7 and more: %0d %0d %0d %0d %0d %0d %0d", histogram[1],
+             histogram[2], histogram[3], histogram[4], histogram[5], histogram[6], histogram[7]);
+    if (histogram[1] == 0 || histogram[2] == 0 || histogram[5] == 0) begin
+      fail("stalls: replay stalls of 1, 2 and 5 cycles before an event were not all reached");
+    end
+    cpu.hold_at.delete();
+    noc.hold_at.delete();
+    mem.hold_at.delete();
+  endtask
+
+  // RESETS
+  task automatic pulse_reset(input int which, input real length_ns);
+    case (which)
+      0: crst_n = 1'b0;
+      1: nrst_n = 1'b0;
+      2: mrst_n = 1'b0;
+      default: rrst_n = 1'b0;
+    endcase
+    #(length_ns);
+    case (which)
+      0: crst_n = 1'b1;
+      1: nrst_n = 1'b1;
+      2: mrst_n = 1'b1;
+      default: rrst_n = 1'b1;
+    endcase
+  endtask
+
+  // Reset values after mrst_n, with one register left out.
+  task automatic do_check_reset_values(input logic [9:0] skip);
+    logic [31:0] expected;
+    reg_expect(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL after mrst_n");
+    reg_expect(REG_STATUS, 32'h0, 32'hffff_ffff, "STATUS after mrst_n");
+    for (int d = 0; d < 3; d++) begin
+      if (REG_REGION_BASE + 10'(d) != skip) begin
+        reg_expect(REG_REGION_BASE + 10'(d), 32'(d) * 32'h1000, 32'hffff_ffff, "REGION_BASE after mrst_n");
+      end
+      if (REG_REGION_LEN + 10'(d) != skip) begin
+        reg_expect(REG_REGION_LEN + 10'(d), 32'd4096, 32'h000f_ffff, "REGION_LEN after mrst_n");
+      end
+      reg_expect(REG_RECORDED_LEN + 10'(d), 32'd0, 32'h000f_ffff, "RECORDED_LEN after mrst_n");
+      expected = d == 0 ? 32'd12 : 32'd10;
+      reg_expect(REG_SEG_SIZE + 10'(d), expected, 32'h3f, "SEG_SIZE after mrst_n");
+      expected = d == 2 ? 32'd14 : 32'd16;
+      reg_expect(REG_WATERMARK + 10'(d), expected, 32'h7f, "WATERMARK after mrst_n");
+      reg_expect(REG_EVENTS + 10'(d), 32'd0, 32'hffff_ffff, "EVENTS after mrst_n");
+      reg_expect(REG_STALLS + 10'(d), 32'd0, 32'hffff_ffff, "STALLS after mrst_n");
+    end
+  endtask
+
+  // A register write raised while mclk is in reset is held and then carried out.
+  task automatic mclk_reset_with_request();
+    logic [31:0] ignored;
+    realtime released;
+    fork
+      pulse_reset(2, 15.0 + $urandom_range(5000, 0) / 1000.0);
+      begin
+        #2.0;
+        reg_access(1'b1, REG_REGION_LEN + 10'd1, 32'd77, ignored);
+      end
+    join
+    released = $realtime;
+    if (last_ack_time <= last_request_time || last_ack_time < 0.0) begin
+      fail("register write during mrst_n was not acknowledged");
+    end
+  endtask
+
+  task automatic hold_domain_logic(input int d);
+    set_launch(d, 0);
+    case (d)
+      0: cpu.mode = MODE_IDLE;
+      1: noc.mode = MODE_IDLE;
+      default: mem.mode = MODE_IDLE;
+    endcase
+  endtask
+
+  // Record with one reset alone in mid-traffic.
+  task automatic record_with_reset(input int which);
+    logic [31:0] status;
+    realtime reset_at;
+    start_soc();
+    set_all_traffic(32'hAB00 + 32'(which), 150, 180, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 2.5);
+    #(1500.0 + $urandom_range(3000, 0) / 1000.0);
+    reset_at = $realtime;
+    case (which)
+      0, 1: begin
+        pulse_reset(which, 12.0 + $urandom_range(4000, 0) / 1000.0);
+        // The domain restarts only after the next arm: a start in the first cycle after the reset is ignored.
+        @(posedge (which == 0 ? cclk : nclk));
+        set_launch(which, 0);
+        if (which == 0) begin
+          cpu.mode = MODE_IDLE;
+        end else begin
+          noc.mode = MODE_IDLE;
+        end
+        reg_expect(REG_STATUS, 32'(1) << (26 + which), 32'(1) << (26 + which) | 32'(1) << which,
+                   "STATUS in the first rclk cycle after the domain reset");
+        #1000.0;
+        request_stop();
+        wait_disarmed(5000.0, "record after a domain reset");
+        read_recorded_len();
+        for (int d = 0; d < 3; d++) begin
+          check_record(d, d == which ? CLOSE_NONE : KIND_STOP, 0, '0);
+        end
+        reg_read(REG_STATUS, status);
+        if (!status[26 + which] || status[3 + which] == 1'b0 && status[which]) begin
+          fail($sformatf("STATUS %h after domain %0d reset in record", status, which));
+        end
+        if (domain_cycle(which) > 0 && (which == 0 ? cpu_stall : noc_stall)) begin
+          fail("stall output high after the domain reset");
+        end
+      end
+      2: begin
+        hold_domain_logic(2);
+        mclk_reset_with_request();
+        reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID in the first rclk cycle after mrst_n");
+        reg_expect(REG_REGION_LEN + 10'd1, 32'd77, 32'h000f_ffff, "write held over mrst_n");
+        check_reset_values(REG_REGION_LEN + 10'd1);
+        // Every run has ended: the cpu and noc stall outputs are low.
+        #200.0;
+        if (cpu_stall || noc_stall || cpu_force_en != '0 || noc_force_en != '0) begin
+          fail("cpu or noc outputs still active 200 ns after mrst_n");
+        end
+      end
+      default: begin
+        fork
+          pulse_reset(3, 85.0 + $urandom_range(5000, 0) / 1000.0);
+          begin
+            #1.0;
+            reg_req = 1'b0;
+          end
+        join
+        reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID in the first rclk cycle after rrst_n");
+        #500.0;
+        request_stop();
+        wait_disarmed(5000.0, "record across rrst_n");
+        read_recorded_len();
+        check_all_records("record across rrst_n");
+      end
+    endcase
+  endtask
+
+  task automatic test_resets_record();
+    for (int which = 0; which < 4; which++) begin
+      record_with_reset(which);
+    end
+  endtask
+
+  // Replay of one record with one reset alone in mid-traffic.
+  task automatic replay_with_reset(input int which);
+    logic [31:0] status;
+    realtime reset_at;
+    reset_all();
+    write_config(1);
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    launch_in_order(0, 1, 2, 1.3);
+    #(1000.0 + $urandom_range(3000, 0) / 1000.0);
+    reset_at = $realtime;
+    case (which)
+      0, 1: begin
+        pulse_reset(which, 12.0 + $urandom_range(4000, 0) / 1000.0);
+        reg_read(REG_STATUS, status);
+        #200.0;
+        for (int d = 0; d < 3; d++) begin
+          check_replay_end(d, reset_at, 0);
+        end
+        check_replay_status(status, which, CAUSE_RESET);
+        if (!status[26 + which]) begin
+          fail($sformatf("STATUS %h: DOMAIN_RESET of domain %0d not set", status, which));
+        end
+      end
+      2: begin
+        mclk_reset_with_request();
+        reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID in the first rclk cycle after mrst_n");
+        reg_expect(REG_REGION_LEN + 10'd1, 32'd77, 32'h000f_ffff, "write held over mrst_n");
+        check_reset_values(REG_REGION_LEN + 10'd1);
+        for (int d = 0; d < 3; d++) begin
+          check_replay_end(d, reset_at, 0);
+        end
+      end
+      default: begin
+        fork
+          pulse_reset(3, 85.0 + $urandom_range(5000, 0) / 1000.0);
+          begin
+            #1.0;
+            reg_req = 1'b0;
+          end
+        join
+        reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID in the first rclk cycle after rrst_n");
+        wait_replay_end(20000.0, status);
+        check_replay_all(1, status, CAUSE_STOP);
+      end
+    endcase
+  endtask
+
+  task automatic test_resets_replay();
+    record_quiet_tail(32'h3E5E7, 150, 180, 2000.0, '{0, 1, 2}, 2.0);
+    check_all_records("record for the reset replays");
+    for (int which = 0; which < 4; which++) begin
+      replay_with_reset(which);
+    end
+  endtask
+
+  task automatic test_start();
+    logic [31:0] status;
+    int cycle_one;
+    // Queues start at non-zero pointers, the noc domain starts late in record and first in replay.
+    for (int q = 0; q < 16; q++) begin
+      set_queue_base(q, (q * 7 + 3) % 32);
+    end
+    start_soc();
+    set_all_traffic(32'h57A7, 160, 190, 2000.0);
+    begin_run(MODE_RECORD);
+    random_delay = 3;
+    arm(CTRL_REC_ARM);
+    fork
+      begin
+        launch(0);
+        #(7.0 + $urandom_range(3000, 0) / 1000.0);
+        launch(2);
+        #(25.0 + $urandom_range(3000, 0) / 1000.0);
+        launch(1);
+      end
+      begin
+        // Requests that meet a running record: configuration writes are ignored.
+        reg_expect(REG_STATUS, 32'h0, 32'h0, "STATUS around start");
+        reg_write(REG_WATERMARK + 10'd1, 32'd40);
+        reg_expect(REG_WATERMARK + 10'd1, 32'd16, 32'h7f, "WATERMARK written in a run");
+        reg_write(REG_CTRL, CTRL_REP_ARM);
+        reg_expect(REG_CTRL, CTRL_REC_ARM, 32'h3, "CTRL written in a run");
+      end
+    join
+    wait_quiet(400, 20000.0);
+    request_stop();
+    wait_disarmed(5000.0, "start record");
+    read_recorded_len();
+    check_all_records("start record");
+    event_on_cycle_one(cycle_one);
+    if (!cycle_one) begin
+      fail("start: no event was recorded on cycle 1");
+    end
+
+    reset_all();
+    write_config(1);
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    fork
+      begin
+        launch(1);
+        #(3.0 + $urandom_range(3000, 0) / 1000.0);
+        launch(0);
+        #(11.0 + $urandom_range(3000, 0) / 1000.0);
+        launch(2);
+      end
+      reg_expect(REG_STATUS, 32'h0, 32'h0, "STATUS around start");
+    join
+    wait_replay_end(20000.0, status);
+    check_replay_all(1, status, CAUSE_STOP);
+    random_delay = 0;
+    for (int q = 0; q < 16; q++) begin
+      set_queue_base(q, 0);
+    end
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] status;
+    logic [39:0] base;
+    int bad_word;
+    record_quiet_tail(32'hECC0, 150, 170, 2000.0, '{0, 1, 2}, 2.6);
+    check_all_records("ecc record");
+
+    // SINGLE-BIT ERRORS: TAG, CHECK BIT, PARITY BIT
+    axi.poke_bit({region_base[0], 8'h00} + 40'(8 * 5), 0);
+    axi.poke_bit({region_base[2], 8'h00} + 40'(8 * 7), 1);
+    axi.poke_bit({region_base[1], 8'h00} + 40'(8 * 9), 60);
+    axi.poke_bit({region_base[0], 8'h00} + 40'(8 * 12), 63);
+    axi.poke_bit({region_base[1], 8'h00} + 40'(8 * 1), 20);
+    replay_run('{0, 1, 2}, 2.0, 20000.0, status);
+    check_replay_all(1, status, CAUSE_STOP);
+    if (!status[18] || status[19]) begin
+      fail($sformatf("STATUS %h after single-bit errors: expected ECC_CORR alone", status));
+    end
+
+    // DOUBLE-BIT ERROR IN A NOC EVENT WORD
+    bad_word = prefix_words[1] / 2;
+    base = {region_base[1], 8'h00};
+    axi.poke_bit(base + 40'(8 * bad_word), 10);
+    axi.poke_bit(base + 40'(8 * bad_word), 33);
+    reference_cycle(1, bad_word, close_cycle[1]);
+    replay_run('{0, 1, 2}, 2.0, 20000.0, status);
+    if (!status[19] || !status[6] || int'(status[8:7]) != 1 || int'(status[11:9]) != CAUSE_DOUBLE) begin
+      fail($sformatf("STATUS %h after a double-bit error in noc word %0d", status, bad_word));
+    end
+    for (int d = 0; d < 3; d++) begin
+      check_replay_end(d, -1.0, 0);
+    end
+  endtask
+
+  task automatic test_axi_errors();
+    logic [31:0] status;
+    logic [39:0] base;
+    int good;
+
+    // ERROR RESPONSE ON B FOR THE FOURTH NOC BURST
+    start_soc();
+    axi.b_error_id = 1;
+    axi.b_error_burst = 3;
+    set_all_traffic(32'hE44, 220, 240, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.5);
+    #3000.0;
+    request_stop();
+    wait_disarmed(5000.0, "record with a B error");
+    read_recorded_len();
+    reg_read(REG_STATUS, status);
+    if (!status[16]) begin
+      fail($sformatf("STATUS %h: AXI_ERR not set after an error on B", status));
+    end
+    check_record(0, KIND_STOP, 0, '0);
+    check_record(2, KIND_STOP, 0, '0);
+    // The noc words of the bursts before the failed one are a prefix of its record.
+    recorded_len[1] = 3;
+    check_record(1, KIND_ERROR, 1, 30'h2);
+    axi.b_error_id = -1;
+
+    // FULL REGION
+    start_soc();
+    region_len[2] = 3;
+    write_config(0);
+    set_all_traffic(32'hF011, 200, 220, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.5);
+    #2500.0;
+    request_stop();
+    wait_disarmed(5000.0, "record into a full region");
+    read_recorded_len();
+    reg_read(REG_STATUS, status);
+    if (!status[17]) begin
+      fail($sformatf("STATUS %h: REGION_FULL not set", status));
+    end
+    if (recorded_len[2] != 3) begin
+      fail($sformatf("RECORDED_LEN of the full mem region is %0d, expected 3", recorded_len[2]));
+    end
+    check_record(0, KIND_STOP, 0, '0);
+    check_record(1, KIND_STOP, 0, '0);
+    check_record(2, KIND_ERROR, 0, 30'h1);
+    replay_run('{0, 1, 2}, 1.0, 20000.0, status);
+    find_end_time();
+    for (int d = 0; d < 3; d++) begin
+      check_replay_end(d, end_time, 0);
+    end
+    check_replay_status(status, 2, CAUSE_ERROR);
+    region_len[2] = 4096;
+
+    // ERROR RESPONSE ON R, WITH GOOD DATA
+    record_quiet_tail(32'hE45, 150, 170, 1500.0, '{0, 1, 2}, 1.0);
+    check_all_records("record before an error on R");
+    axi.r_error_id = 0;
+    axi.r_error_burst = 1;
+    reset_all();
+    write_config(1);
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    launch_in_order(0, 1, 2, 1.0);
+    #3000.0;
+    reg_read(REG_STATUS, status);
+    if (!status[16]) begin
+      fail($sformatf("STATUS %h: AXI_ERR not set after an error on R", status));
+    end
+    // What replay does after an error on R is left open; it must still end without a hang.
+    if (!status[6]) begin
+      request_stop();
+      wait_replay_end(10000.0, status);
+    end
+    $display("replay with an error on R: STATUS %h", status);
+    axi.r_error_id = -1;
+  endtask
+
+  // VECTORS FROM THE REFERENCE MODEL
+  task automatic test_vectors();
+    logic [127:0] index [0:15];
+    int cases;
+    int domain;
+    int word_lines;
+    int record_lines;
+    int replay_lines;
+    logic [63:0] words [$];
+    logic [31:0] status;
+
+    for (int i = 0; i < 16; i++) begin
+      index[i] = 'x;
+    end
+    $readmemh("tests/cases/vectors.hex", index);
+    cases = 0;
+    while (cases < 16 && !$isunknown(index[cases]) && index[cases][31:0] != 0) begin
+      cases++;
+    end
+    if (cases == 0) begin
+      fail("vectors: tests/cases/vectors.hex holds no case");
+      return;
+    end
+    for (int c = 0; c < cases; c++) begin
+      domain = int'(index[c][97:96]);
+      word_lines = int'(index[c][31:0]);
+      record_lines = int'(index[c][63:32]);
+      replay_lines = int'(index[c][95:64]);
+      $display("vector case %0d: domain %0d, %0d words, %0d record lines, %0d replay lines", c, domain, word_lines,
+               record_lines, replay_lines);
+      case (domain)
+        0: cpu_vector.load(c, word_lines, record_lines, replay_lines);
+        1: noc_vector.load(c, word_lines, record_lines, replay_lines);
+        default: mem_vector.load(c, word_lines, record_lines, replay_lines);
+      endcase
+      vector_case(c, domain, !index[c][98]);
+    end
+  endtask
+
+  task automatic vector_case(input int number, input int domain, input bit compare_record);
+    logic [63:0] expected [$];
+    logic [63:0] word;
+    logic [56:0] data;
+    logic [39:0] base;
+    logic [31:0] status;
+    int stop_word;
+    int total;
+    string name;
+
+    name = $sformatf("vector case %0d", number);
+    case (domain)
+      0: expected = cpu_vector.words;
+      1: expected = noc_vector.words;
+      default: expected = mem_vector.words;
+    endcase
+    for (int d = 0; d < 3; d++) begin
+      vector_mode[d] = (d == domain);
+    end
+
+    // RECORD
+    start_soc();
+    begin_run(MODE_IDLE);
+    case (domain)
+      0: begin
+        cpu_vector.stall_free = compare_record;
+        cpu_vector.begin_record();
+      end
+      1: begin
+        noc_vector.stall_free = compare_record;
+        noc_vector.begin_record();
+      end
+      default: begin
+        mem_vector.stall_free = compare_record;
+        mem_vector.begin_record();
+      end
+    endcase
+    arm(CTRL_REC_ARM);
+    case (domain)
+      0: cpu_vector.launch = 1;
+      1: noc_vector.launch = 1;
+      default: mem_vector.launch = 1;
+    endcase
+    wait_vector_stop(domain);
+    request_stop();
+    wait_disarmed(5000.0, name);
+    read_recorded_len();
+    if (compare_record) begin
+      base = {region_base[domain], 8'h00};
+      total = 32 * recorded_len[domain];
+      if (total != expected.size()) begin
+        fail($sformatf("%s: %0d words recorded, expected %0d", name, total, expected.size()));
+      end
+      stop_word = -1;
+      for (int j = 0; j < expected.size(); j++) begin
+        if (expected[j][1:0] == 2'(TAG_MARKER) && int'(expected[j][21:18]) == KIND_STOP) begin
+          stop_word = j;
+        end
+      end
+      for (int j = 0; j < total && j < expected.size(); j++) begin
+        word = axi.word_at(base + 40'(8 * j));
+        if (j == stop_word) begin
+          // STOP lands on the domain cycle that sees the request; its delta is left out.
+          if (secded_decode(word, data) != 0 || word != secded_encode(data) || data[1:0] != 2'(TAG_MARKER) ||
+              int'(data[21:18]) != KIND_STOP || int'(data[23:22]) != domain) begin
+            fail($sformatf("%s: word %0d is %s, expected STOP", name, j, word_text(word[56:0])));
+            break;
+          end
+        end else if (word != expected[j]) begin
+          fail($sformatf("%s: word %0d is %h (%s), expected %h (%s)", name, j, word, word_text(word[56:0]),
+                         expected[j], word_text(expected[j][56:0])));
+          break;
+        end
+      end
+    end else begin
+      $display("%s: record stalls in the vectors are the model's assumption, record words not compared", name);
+    end
+
+    // REPLAY FROM THE EXPECTED WORDS
+    reset_all();
+    base = {region_base[domain], 8'h00};
+    for (int j = 0; j < expected.size(); j += 2) begin
+      axi.dram[base[39:4] + 36'(j / 2)] = {expected[j + 1], expected[j]};
+    end
+    for (int d = 0; d < 3; d++) begin
+      recorded_len[d] = d == domain ? expected.size() / 32 : 0;
+    end
+    write_config(1);
+    case (domain)
+      0: cpu_vector.begin_replay();
+      1: noc_vector.begin_replay();
+      default: mem_vector.begin_replay();
+    endcase
+    arm(CTRL_REP_ARM);
+    #5000.0;
+    case (domain)
+      0: cpu_vector.launch = 1;
+      1: noc_vector.launch = 1;
+      default: mem_vector.launch = 1;
+    endcase
+    wait_vector_done(domain);
+    reg_read(REG_STATUS, status);
+    if (!status[6] || int'(status[8:7]) != domain || int'(status[11:9]) != CAUSE_STOP) begin
+      fail($sformatf("%s: STATUS %h after replay, expected the end at the STOP of domain %0d", name, status, domain));
+    end
+    for (int d = 0; d < 3; d++) begin
+      vector_mode[d] = 0;
+    end
+  endtask
+
+  task automatic wait_vector_stop(input int domain);
+    realtime limit;
+    bit done;
+    limit = $realtime + 200000.0;
+    do begin
+      #50.0;
+      case (domain)
+        0: done = cpu_vector.at_last_line;
+        1: done = noc_vector.at_last_line;
+        default: done = mem_vector.at_last_line;
+      endcase
+    end while (!done && $realtime < limit);
+    if (!done) begin
+      fail("vector record did not reach its last line");
+    end
+  endtask
+
+  task automatic wait_vector_done(input int domain);
+    realtime limit;
+    bit done;
+    limit = $realtime + 200000.0;
+    do begin
+      #50.0;
+      case (domain)
+        0: done = cpu_vector.replay_done;
+        1: done = noc_vector.replay_done;
+        default: done = mem_vector.replay_done;
+      endcase
+    end while (!done && $realtime < limit);
+    if (!done) begin
+      fail("vector replay did not reach its last line");
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    default_config();
+    for (int q = 0; q < 16; q++) begin
+      set_queue_base(q, 0);
+    end
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, mclk period %0.4f ns", test_name, mclk_period);
+    case (test_name)
+      "record": test_record();
+      "replay": test_replay();
+      "workload": test_workload();
+      "overload": test_overload();
+      "drop": test_drop();
+      "stalls": test_stalls();
+      "resets_record": test_resets_record();
+      "resets_replay": test_resets_replay();
+      "start": test_start();
+      "ecc": test_ecc();
+      "axi_errors": test_axi_errors();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
