@@ -3,13 +3,15 @@ Masan-RPE design review
 
 The plan was reviewed against the requirements before design work began, by
 readers who had no part in it and worked concrete cases through it. Rows D1
-to D10 and L1 to L11 are what they reported. Rows R1 to R9 come from a
-second review of the plan, made by reading the plan and the requirements,
-and from writing the specification. R1 to R5 are the changes listed in the
-specification (Changes to the plan). R6 to R9 are open.
+to D10 and L1 to L11 are what they reported. Rows R1 to R5 come from a second
+review of the plan, which worked five more cases through it, and rows R6 to
+R9 from writing the specification. Every row is fixed in the plan, or gives
+the reason for no change. Where a fix is a rule at the ports or registers,
+the Masan-RPE interface note states it.
 
-No covering run had been made when this table was written. Each entry says
-"not yet run" until its run is recorded in ``runs/``.
+The last column names the run or check that covers each row. For R1 to R5
+the bench run also prints ``CASE n PASS`` or ``CASE n FAIL`` from a directed
+check of that row. Results are kept in the runs table, not here.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,8 @@ No covering run had been made when this table was written. Each entry says
      - high
      - The count runs on the cycles for which the scheduler decided not to
        stall. Force, match and stall pass through the same three registers.
-     - ``stalls`` run, scheduler model (not yet run)
+     - bench run ``stalls`` and the scheduler model, result in the runs
+       table
    * - D2
      - One reader and one writer, each moving one word a cycle over four
        interleaved single-port banks. The writer can only gain by taking the
@@ -37,8 +40,8 @@ No covering run had been made when this table was written. Each entry says
      - high
      - Each ring access moves an aligned pair (one AXI4 beat), so each side
        needs the ring half the time and catches up at two words a cycle.
-     - ``workload`` run with 300-cycle AXI4 gaps, both figures at 1.0 (not
-       yet run)
+     - bench run ``workload`` with 300-cycle AXI4 gaps, both figures at
+       least 1.0, result in the runs table
    * - D3
      - A CPU crossing moving every ``cclk`` cycle makes 1.2 words a ns
        against a merge of 1 a ns. The CPU FIFO fills in about 320 ns while
@@ -46,10 +49,10 @@ No covering run had been made when this table was written. Each entry says
        full" still leaves about six words in flight with no entry, and mem
        has no buffer.
      - high
-     - Stall on a watermark of free entries that covers the pipeline, the
-       output and gate latencies and the pointer lag. A skid buffer for mem.
-       The assembler count skips record-stalled cycles.
-     - ``overload`` and ``drop`` runs (not yet run)
+     - Stall on a watermark of free entries that covers the words still in
+       flight. A skid buffer for mem. The assembler count skips
+       record-stalled cycles.
+     - bench runs ``overload`` and ``drop``, result in the runs table
    * - D4
      - A slipped CPU lane waits in replay for its live tap, but the tapped
        synchronizer is in the stalled domain and stops sampling, so the stall
@@ -59,16 +62,18 @@ No covering run had been made when this table was written. Each entry says
      - Tapped synchronizers and the memory controller's path to DRAM run on
        free-running clocks. Only logic after the force muxes is stalled, as
        the integration notes state.
-     - bench domain models gated by the stall outputs, ``stalls`` run,
-       message model (not yet run)
+     - bench domain models gated by the stall outputs, bench run
+       ``stalls``, the message model, result in the runs table
    * - D5
      - The CPU replay FIFO is at write pointer 45 and read pointer 40.
        ``mrst_n`` alone sends the write pointer to 0, the reader computes 88
        entries and pops 83 stale words that pass SEC-DED.
      - high
-     - A reset of either side resets both sides of each FIFO (made safe by
-       R4). ``mrst_n`` is asserted with the AXI4 subordinate's reset.
-     - ``resets_record`` and ``resets_replay`` runs (not yet run)
+     - A reset of either side empties both sides of each FIFO, through the
+       handshake of R4. ``mrst_n`` is asserted with the AXI4 subordinate's
+       reset.
+     - bench runs ``resets_record`` and ``resets_replay``, result in the
+       runs table
    * - D6
      - A start written over the register port reaches ``cclk`` through two
        asynchronous hops, each of which can land a cycle either way, so
@@ -76,7 +81,7 @@ No covering run had been made when this table was written. Each entry says
      - high
      - Start inputs in each domain's clock, driven from the domain's reset
        release. A register write only arms.
-     - ``start`` run (not yet run)
+     - bench run ``start``, result in the runs table
    * - D7
      - One LVT tree level is about 42 ps, so a macro pin joined one or two
        levels up gets -42 or -84 ps, and -60 cannot be met within 15 ps. A
@@ -85,23 +90,24 @@ No covering run had been made when this table was written. Each entry says
      - medium
      - Each macro clock pin gets its own buffer off a chosen level, trimmed
        by a delay cell.
-     - offset check on the routed database at SS, each within 15 ps (not
-       yet run)
+     - offset check on the routed database at SS, each within 15 ps,
+       result in the runs table
    * - D8
      - Scaling the kit's 300 ps LVT tree by the RVT to LVT delay of BUFx12 at
        SS (53.7 to 41.8 ps) puts ``mclk`` insertion near 368 ps.
      - medium
      - LVT clock buffers, RVT flops.
-     - insertion check on the routed tree, at most 350 ps (not yet run)
+     - insertion check on the routed tree, at most 350 ps, result in the
+       runs table
    * - D9
      - SDFHx1 adds 0.073 um2 a flop (about 335 um2 for 4,600 flops) and taps
        add about 40 um2, so the planned 158 by 99 um core starts near 54%,
        or 58% at a realistic cell mix.
      - medium
      - Size the core from the synthesized area plus the scan swap and taps,
-       about 164 by 102.5 um at the current estimate.
+       about 164 by 102.5 um at the plan's estimate.
      - floorplan check in CI (``scripts/check_floorplan.py``), within a
-       point of 52% (not yet run)
+       point of 52%, result in the runs table
    * - D10
      - The locked cell count (96,000) is twice the estimate and seemed to
        loosen the size check to 144,000.
@@ -109,15 +115,16 @@ No covering run had been made when this table was written. Each entry says
      - Not changed. It is a ceiling on the synthesized netlist, and
        synthesis settings alone move the count by half. The size target is
        met through ``SCHED_DEPTH`` and measured by our own count.
-     - placed-instance count recorded in ``runs/`` at the first synthesis
-       and placement (not yet run)
+     - placed-instance count at the first synthesis and placement, in the
+       runs table
    * - L1
      - A single-bit error in the tag of a cpu word, steered by tag before
        correction, sends the word to the noc scheduler. A marker word has no
        domain tag to steer by.
      - medium
      - Steering follows the segment the pair was read from, never the tag.
-     - ``ecc`` run, single-bit error in a tag (not yet run)
+     - bench run ``ecc`` (single-bit error in a tag), result in the runs
+       table
    * - L2
      - Fill requests a read burst for a segment with room for only 8 words.
        The remaining beats wait on the common R channel, and the fills of
@@ -125,16 +132,17 @@ No covering run had been made when this table was written. Each entry says
      - medium
      - A read burst is requested only when its segment has room for all 32
        words.
-     - ``workload`` run, message model (not yet run)
+     - bench run ``workload`` and the message model, result in the runs
+       table
    * - L3
      - A lane reference reset to 0 gives a lane whose cycle 0 pointer is 13
        an advance of 13 in cycle 1, which wraps in a 3-bit field. A step over
        7 in one cycle wraps the same way.
      - medium
-     - The reference is loaded from the tap on cycle 0 (now from the START
-       words). An advance over 7 saturates and sets the fault flag.
-     - ``start`` and ``vectors`` runs, first advance after each reset in the
-       reset runs (not yet run)
+     - The reference is loaded from the tap on cycle 0 and recorded in the
+       START words. An advance over 7 saturates and sets the fault flag.
+     - bench runs ``start`` and ``vectors``, and the first advance after
+       each reset in the reset runs, result in the runs table
    * - L4
      - A domain stops with an odd word count. Its last word stays held in the
        merge and its last partial burst in the segment, and neither reaches
@@ -142,14 +150,15 @@ No covering run had been made when this table was written. Each entry says
      - medium
      - At stop, the partial pair and burst are completed with PAD words, and
        replay of a domain ends at its closing marker.
-     - ``record`` and ``vectors`` runs, odd counts per domain (not yet run)
+     - bench runs ``record`` and ``vectors`` (odd counts per domain),
+       result in the runs table
    * - L5
      - After an error response on B, the domain keeps spilling, and
        ``RECORDED_LEN`` counts a burst that is not in DRAM.
      - medium
      - An AXI4 error response or a full region stops the domain with a
        sticky status and an ERROR marker.
-     - ``axi_errors`` run (not yet run)
+     - bench run ``axi_errors``, result in the runs table
    * - L6
      - With segments of 8 bursts (256 words), a domain that makes all the
        events fills its segment 256 cycles into a 300-cycle DRAM gap. It is
@@ -158,7 +167,7 @@ No covering run had been made when this table was written. Each entry says
      - low
      - Segments default to 384, 320 and 320 words, each covering a 300-cycle
        gap at one event a cycle.
-     - ``workload`` run (not yet run)
+     - bench run ``workload``, result in the runs table
    * - L7
      - The kit's models OR a write into the old word, so a second lap of the
        ring reads old OR new. The FIFO macro's model has one clock, so a
@@ -166,15 +175,16 @@ No covering run had been made when this table was written. Each entry says
      - high
      - The wrappers use our own models, written from the Liberty and LEF
        pins.
-     - ``workload`` run (second lap of the ring and of each FIFO) (not yet
-       run)
+     - bench run ``workload`` (second lap of the ring and of each FIFO),
+       result in the runs table
    * - L8
      - With the FIFO macro's pin edge facing the write side, the 240 ps
        data-out path crosses the macro to the read side's registers.
      - medium
      - The pin edge faces the read side, and the write side routes round
        the macro.
-     - floorplan check in CI, placed timing at SS (not yet run)
+     - floorplan check in CI and placed timing at SS, result in the runs
+       table
    * - L9
      - A ``cclk`` loop budget that leaves out clock-to-out allows about
        100 ps more logic than the cycle holds, because SDFHx1 takes 97 ps
@@ -182,103 +192,115 @@ No covering run had been made when this table was written. Each entry says
      - medium
      - The budget counts clock-to-out, setup, uncertainty and derate, which
        leaves about 630 ps of logic.
-     - placed timing at SS, sign-off timing (not yet run)
+     - placed timing at SS and sign-off timing, result in the runs table
    * - L10
      - A FIFO macro draws 12.8 W/mm2 over 8.36 um of width, and its supply
        pins are M4 rails across it. At an M5 strap pitch over 8.36 um the
        macro can sit between two straps, and its rails then reach none.
      - medium
-     - Each FIFO macro gets a strap of each rail across it.
-     - sign-off IR check, 3% (not yet run)
+     - Each FIFO macro gets M5 straps of each rail across it.
+     - sign-off IR check at 3%, result in the runs table
    * - L11
      - A port register given a 60 ps early offset loses 60 ps of a budget
        counted from the mean clock arrival.
      - medium
      - Port registers take no offset and stay within 30 ps of their
        domain's mean.
-     - sign-off port budgets and skew at port registers (not yet run)
+     - sign-off port budgets and skew at port registers, result in the runs
+       table
    * - R1
-     - The cpu domain is record-stalled while a NoC writer fills a 16-entry
-       queue that the cpu reads. The cpu lane's tap moves 16 during the
-       stall, and the next event word holds at most 7.
+     - The cpu domain is record-stalled while the free-running noc logic
+       fills a 16-entry queue that the cpu reads. The cpu lane's tap moves
+       16 during the stall, but its reference is frozen and the next event
+       word carries at most 7, so 9 moves are lost from the record.
      - high
-     - Pre-advance words in stalled cycles when a lane's pending movement
-       reaches 4, applied in stalled cycles of their own in replay. Four
-       reserved entries, and a 16-entry mem skid buffer.
-     - ``overload`` and ``vectors`` runs, scheduler model (not yet run)
+     - Pending movement builds up during the stall. Once the FIFO has room
+       above the watermark, the assembler writes pre-advance words of at
+       most 7 a lane, using a reserve that the watermark keeps. Replay
+       applies each in a stalled cycle of its own.
+     - bench run ``overload``, ``CASE 1``, result in the runs table
    * - R2
      - A lane's queue holds 3 entries at cycle 0 in record and 2 in replay.
        Forces taken from the live taps start one behind the recording, and
        each later force on that lane is off by one.
      - high
-     - Every record begins with START_LO and START_HI. Replay loads its
-       forced pointers from them and stalls until the live taps reach them.
-     - ``start`` and ``vectors`` runs, non-zero cycle 0 pointers (not yet
-       run)
+     - Every record begins with START_LO and START_HI, which carry each
+       lane's absolute pointer in cycle 0. Replay loads its forced pointers
+       from them and stalls until the live taps reach them.
+     - bench run ``start``, ``CASE 2``, result in the runs table
    * - R3
      - With start marking cycle 0, the scheduler's decision for cycle 0
        reaches the east pins three cycles later, so an event recorded on
        cycle 1 is forced on cycle 4.
      - high
-     - Start comes three cycles before the first active cycle in both
-       modes.
-       Record counts from the first active cycle, replay from start.
-     - ``start`` run, event on cycle 1 (not yet run)
+     - Start comes before the domain's first active cycle by the fixed
+       output latency of 3 cycles, in record and in replay. Record counts from the
+       first active cycle, replay from the start edge.
+     - bench run ``start``, ``CASE 3``, result in the runs table
    * - R4
-     - ``crst_n`` falls just before an ``mclk`` edge. The far-side reset,
-       asserted asynchronously, reaches the synchronously reset pointer
-       flops of the ``mclk`` side inside their setup window, some bits clear
-       and others hold, and the reader sees a pointer jump.
+     - ``crst_n`` alone is asserted just before an ``mclk`` edge. Applied
+       unsynchronized to the far side of the cpu FIFOs, it reaches the
+       ``mclk`` pointer flops inside their setup window, some bits clear and
+       others hold, and the reader sees a pointer jump.
      - high
-     - Assertion and release of the far-side reset are both synchronized.
-       Transfers are blocked while either side is in reset, and a side
-       clears its pointers only once it sees the far side blocked.
-     - ``resets_record`` and ``resets_replay`` runs, sign-off crossing check
-       (not yet run)
+     - A ``masan_fifo_flush`` handshake on each FIFO side. Assertion and
+       release both reach the far side through a synchronizer, transfers
+       are blocked on both sides, and the resetting side's Gray pointer is
+       held until the far side confirms.
+     - bench runs ``resets_record`` (``CASE 4``) and ``resets_replay``, and
+       the sign-off crossing check, result in the runs table
    * - R5
      - The noc domain finds a double-bit error and is released. The cpu
        domain stays forced and waits for an entry of a noc-written queue that
        the free-running noc logic now writes on another cycle or not at all.
      - high
-     - A closing marker, a double-bit error or a reset of one domain alone
-       ends replay in all domains. ``STATUS`` records the domain and cause.
-     - ``drop``, ``ecc``, ``resets_replay`` runs, message model (not yet
-       run)
+     - Replay ends in all domains on a STOP, OVERFLOW or ERROR marker, a
+       double-bit error, a reset of one domain alone, an error response on
+       R or the end of the recorded data. ``STATUS`` holds the cause
+       (``END_CAUSE``) and the domain.
+     - bench run ``axi_errors`` (full region), ``CASE 5``, and bench runs
+       ``drop``, ``ecc`` and ``resets_replay``, result in the runs table
    * - R6
      - A 300-cycle spill gap leaves the cpu segment full, so the cpu domain
        stays record-stalled. Its twelve lanes watch queues whose far sides
-       move one after another, each by 16. A pre-advance word clears every
-       lane, so each lane reaches 4 on its own four times: 48 words (mem 32)
-       against a reserve of 4.
+       move one after another, each by 16. With a pre-advance word written
+       whenever one lane reached 4, each lane reaches 4 on its own four
+       times, 48 words (mem 32) against a reserve of 4.
      - high
-     - Open. A reserve of 48 does not fit a 64-entry FIFO. One option is a
-       marker pair carrying each lane's stall movement in 5 bits, written
-       once at the end of the stall.
-     - ``overload`` run with staggered queue writers (not yet written)
+     - Fixed. No pre-advance word is written until the FIFO has room above
+       the watermark, and each word carries every lane's pending movement,
+       so staggered lanes share words. A stall costs at most five. The
+       watermark resets to 16 in every domain and holds six of them in
+       reserve, and the mem skid buffer has 24 entries.
+     - bench run ``overload`` (a long record stall while the far sides
+       fill their queues), ``CASE 1``, result in the runs table
    * - R7
-     - A fill burst returns an error response on R in replay. The interface
-       gives no outcome. If the burst is dropped, the domain waits for its
-       next word with its stall high and the domain hangs.
+     - A fill burst returns an error response on R in replay. If the burst
+       is dropped, the domain waits for its next word with its stall high
+       and hangs.
      - medium
-     - Open. One option is to end replay in all domains with a new
-       ``END_CAUSE`` for an AXI4 error.
-     - ``axi_errors`` run, error on R (not yet run)
+     - Fixed. An error response on R ends replay in all domains, with
+       ``END_CAUSE`` 5 and the domain of ``axi_rid``. The beats of that
+       burst from the error on are discarded.
+     - bench run ``axi_errors`` (error on R), result in the runs table
    * - R8
      - A record that ended by a reset of its domain, or by an error whose
        ERROR marker did not reach DRAM, has no closing marker. In replay the
        domain applies its last word and then stalls for good.
      - medium
-     - Open. One option is that reaching the end of the recorded bursts
-       without a closing marker ends replay in all domains.
-     - ``resets_record`` followed by replay (not yet written)
+     - Fixed. After the last of the ``RECORDED_LEN`` bursts of a domain the
+       ring steering adds an ERROR marker with the end-of-data bit and delta
+       1, and replay ends in all domains with ``END_CAUSE`` 6.
+     - bench run ``axi_errors`` (replay of a record without its closing
+       marker), result in the runs table
    * - R9
      - The SoC releases a domain 2 ns after the arm write completes in
        ``mclk``, before the arm has crossed into the domain. The start edge
        is missed and, because start stays high, is taken on the first edge
        after the arm arrives, which moves cycle 0.
      - medium
-     - The integration notes require release only after ``reg_ack`` of the
-       arm write, and the block raises the arm in all domains before it
-       acknowledges.
-     - ``start`` run, register accesses moved by random ``rclk`` delays (not
-       yet run)
+     - Fixed. The arm reaches every domain before ``reg_ack`` of the arm
+       write rises. Start must be low when that acknowledge comes, and the
+       SoC raises it only afterwards.
+     - bench run ``start`` (register accesses moved by random ``rclk``
+       delays), result in the runs table

@@ -89,7 +89,7 @@ change with load:
    * - domain cycle in which the logic uses a pointer
      - tap register
      - the next edge
-   * - end of replay
+   * - a break of replay reaching ``mclk`` (interface note, End of replay)
      - ``force_en``, ``match`` and ``stall`` low
      - within 8 cycles of each domain
 
@@ -112,8 +112,9 @@ A run goes as follows, for record and replay alike:
    arm reaches all three domains before the acknowledge returns.
 3. In each domain, raise start and release the domain logic three cycles
    later. The domains may start at different times.
-4. Keep start high until the domain logic is reset again. Write
-   ``CTRL.STOP`` to end a record.
+4. Keep start high until the run ends. Write ``CTRL.STOP`` to end a
+   record.
+5. Drop start before the next arm.
 
 A start raised before the arm reaches its domain is taken only on the first
 edge after the arm arrives, which moves cycle 0. Step 2 is there to avoid
@@ -237,9 +238,10 @@ straight from one.
 Physical
 --------
 
-The block is one flat level. Its core is about 164 by 102.5 um (an estimate
-from the plan, updated from the first synthesis), long east to west, plus
-the core margin. The pins are on four edges:
+The block is one flat level. Its core is about 164 by 102.5 um, long east to
+west, plus the core margin. That is the plan's estimate. The floorplan sizes
+the core from the synthesized netlist, and the runs table gives the outline
+that results. The pins are on four edges:
 
 .. list-table::
    :header-rows: 1

@@ -70,6 +70,13 @@ cycles after it raises start, in record and in replay alike. Three is the
 fixed output latency below, so a force for cycle 0 is at the east pins when
 cycle 0 begins.
 
+In replay, no queue of a crossing may hold 16 or more entries that its
+reading domain has not read when that domain's start edge comes. The block
+can't tell such a queue from an empty one (pointers are 5 bits), and the
+domain would then be held in cycle 0. The SoC meets this by starting a
+writing domain no more than 15 writes ahead of the domains that read its
+queues.
+
 The arm reaches every domain before ``reg_ack`` of the arm write rises,
 because the acknowledge is sent only after the CTRL write has taken effect
 and its crossing into ``rclk`` is slower than the arm's crossing into any
@@ -368,8 +375,8 @@ Markers have tag 3:
      - when a stop is requested, in place of the event word of the domain cycle that sees it
    * - 3
      - OVERFLOW
-     - domain cycles whose events were dropped, saturating at ``2^30-1``
-     - in drop mode, when the domain has room again
+     - domain cycles whose events were dropped, at least 1, saturating at ``2^30-1``
+     - in drop mode, when the domain has room again, with the delta of the domain cycle of the first dropped word
    * - 4
      - ERROR
      - bit 0 region full, bit 1 AXI4 error response, bit 2 end of data
@@ -489,8 +496,9 @@ The scheduler stalls the domain:
 * while the next event word is not yet in the scheduler,
 * while applying the next word would move a forced pointer past the live
   pointer of the same lane, because the entry or free slot is not there
-  yet (in cycle 0 this holds the domain until every live pointer has
-  reached its START value),
+  yet. Only the lanes that the word moves (advance not 0) are checked. In
+  cycle 0 every lane is checked, which holds the domain until every live
+  pointer has reached its START value,
 * for each pre-advance word.
 
 The readiness check uses the live pointers as registered some clock cycles
@@ -517,8 +525,24 @@ When any domain reaches a STOP, OVERFLOW or ERROR marker at its delta, or
 finds a double-bit error, or is reset alone, or an error response arrives
 on R, replay ends in all domains.
 Every ``force_en``, ``match`` and ``stall`` falls within eight cycles of its
-domain, and ``STATUS`` records the domain and the cause. Replay is exact up
+domain, and ``STATUS`` records the domain and the cause. The eight cycles
+count from the break's arrival in ``mclk``. For a marker, a double-bit error,
+an R error or the end of data that is the cycle at which the ending domain's
+scheduler reaches it, plus the status synchronizer into ``mclk``. For a reset
+of one domain alone it is two cycles of the reset domain and three ``mclk``
+cycles after the reset asserts, since the break crosses that domain's reset
+synchronizer and a status synchronizer first. The reset domain's own east
+outputs are low from the first edge of its reset. Replay is exact up
 to the first break and ends cleanly there.
+
+A double-bit error ends replay when the damaged word becomes the next word
+to apply, so every word before it is applied on its recorded cycle. A word
+whose check bits are clean but whose tag names another domain is treated
+as a double-bit error (END_CAUSE 3). A write of ``CTRL.STOP`` during replay
+ends replay in all domains with END_DOMAIN 0 and END_CAUSE 0. When two
+breaks reach ``mclk`` less than 5 ns apart, ``STATUS`` may record either of
+them with its own cause. Of two breaks 5 ns or more apart, the earlier one
+is recorded.
 
 Resets
 ------

@@ -19,11 +19,10 @@ recorded pointers on the recorded cycles and stalls its domain's clock when
 the domain runs ahead.
 
 The block is implemented flat, as one level named ``masan_rpe`` in ASAP7 at
-1.0 GHz. It has about 48,000 placed instances and eight SRAM macros, and it
-is signed off in two modes at the SS and FF corners. What is seen at the
-ports and registers is given in the note "Masan-RPE interface". This document
-gives the plan behind it, the floorplan and clocking, and the derivation of
-the main sizes and margins.
+1.0 GHz. It is planned at about 48,000 placed instances with eight SRAM
+macros, and it is signed off in two modes at the SS and FF corners. What is
+seen at the ports and registers is given in the note "Masan-RPE interface",
+which rules where the two documents differ.
 
 Units and pipeline
 ------------------
@@ -59,11 +58,16 @@ All units are built at full size, one module per file.
    * - ``masan_fifo_flush``
      - one a FIFO side
      - side clock
-     - reset handshake with the far side (change 4)
+     - reset handshake with the far side
+   * - ``masan_domain_link``
+     - 2
+     - ``mclk`` and domain
+     - arm and control levels into the cpu and noc domains, status and
+       counters back into ``mclk``
    * - ``masan_merge``
      - 1
      - ``mclk``
-     - round robin over the mem skid buffer (16 entries) and the two record
+     - round robin over the mem skid buffer (24 entries) and the two record
        FIFOs, pairing, PAD and ERROR markers
    * - ``masan_trace_ring``
      - 1
@@ -144,18 +148,27 @@ each mode.
 Each clock has its own active-low reset, asserted asynchronously and
 released through a ``masan_reset_sync`` in its domain. Those synchronizer
 flops are DFFASRHQNx1 and stay out of scan. With ``test_mode`` high they pass
-the raw pin, so that scan controls the resets. All other flops have a
-synchronous reset, because the ASAP7 scan flop has no asynchronous one. What
-a reset of one domain alone does is given in the interface note (Resets).
+the raw pin, so that scan controls the resets. Control flops have a
+synchronous reset, because the ASAP7 scan flop has no asynchronous one. Data
+registers that are always written before they are read (queue entries, held
+words, slice payloads) have no reset, and wide ones take their write enable
+through a ``masan_clock_gate`` instead of a mux on every bit. What a reset of
+one domain alone does is given in the interface note (Resets).
 
-A FIFO stays consistent through a reset of either side (change 4 below).
-Each side synchronizes the far side's reset, assertion and release alike, and
-blocks its transfers while either side is in reset. A side clears its
-pointers only once it sees the far side blocked as well. The pointer flops
-therefore see their synchronous reset in their own clock, and no pointer
-jumps while the other side still samples it. ``mrst_n`` must be
-asserted together with the reset of the AXI4 subordinate, as AXI4 requires
-of both ends of a channel.
+A FIFO stays consistent through a reset of either side (design review, R4).
+Each side has a ``masan_fifo_flush`` that steps through RUN, BLOCK, CLEAR and
+DONE in Gray order, and each side sees the other's state through a
+synchronizer. A reset or flush of one side puts it in BLOCK, which stops its
+transfers at once. The far side sees BLOCK and blocks its own transfers. A
+side clears its pointers on entry to CLEAR, which it reaches only once the
+far side has left RUN, and both return to RUN after both have passed CLEAR.
+The pointer flops have no reset of their own, so the resetting side's Gray
+pointer holds its value until the far side has confirmed that it no longer
+samples it. Assertion and release thus both reach the far side through a
+synchronizer, and no pointer jumps while the other side still reads it.
+
+``mrst_n`` must be asserted together with the reset of the AXI4 subordinate,
+as AXI4 requires of both ends of a channel.
 
 Record
 ------
@@ -164,7 +177,7 @@ The record path of a word is:
 
 * tap register and lane in the domain clock,
 * assembler, which builds the word and encodes it,
-* record FIFO (cpu, noc) or the 16-entry mem skid buffer,
+* record FIFO (cpu, noc) or the 24-entry mem skid buffer,
 * merge, which takes at most one word a cycle and pairs two words of one
   domain into a 128-bit ring entry,
 * the domain's ring segment,
@@ -180,34 +193,65 @@ Record stall
 
 A CPU crossing that moves on every ``cclk`` cycle makes 1.2 words a ns,
 against a merge that takes at most one a ns. The source of a domain must
-therefore be able to stop the domain. A domain's stall output is high while
-its record FIFO (for mem, its skid buffer or segment) has no more free
-entries than ``WATERMARK``. The watermark covers the words that can still
-arrive once the free count has crossed it:
+therefore be able to stop the domain. The assembler requests a stall while
+its record FIFO (for mem, its skid buffer) has no more free entries than
+``WATERMARK``. A stalled cycle is not a domain cycle, so the cycle count and
+the lane references stand still in it.
 
-* the words in the tap-to-push pipeline,
-* the registered compare and the three output registers,
-* the clock controller's gate latency,
-* the lag of the synchronized read pointer (cpu and noc),
-* four pre-advance words.
+The watermark must hold every word that can still arrive once the free count
+has crossed it. We count them from the RTL pipeline:
 
-The reset values (20, 16 and 12 for cpu, noc and mem) are checked by the
-overload run. The assembler's cycle count skips record-stalled cycles in
-line with the tap register, so that a stalled cycle is not a domain cycle.
+.. list-table::
+   :header-rows: 1
 
-The tapped synchronizers keep running during a stall, because they sit ahead
-of the stall gate. A lane's pointer can therefore move while its domain is
-stopped, by up to 16 for a 16-entry queue, more than an event word can carry.
-The lane references freeze in record-stalled cycles. In a stalled cycle the
-assembler writes a pre-advance word (flag bit 54) whenever some lane's
-pending movement reaches 4. The word carries every lane's pending movement,
-and what is left at the next domain cycle goes into that cycle's event word
-(change 1). The mem skid buffer has 16 entries instead of 8 to hold the
-reserve.
+   * - source of words
+     - words
+   * - domain cycles between the tap and the registered free count (tap
+       register, observed pointer, observation register, two-word queue,
+       push register, FIFO write)
+     - 6
+   * - domain cycles that still run while the request passes its own
+       register and the three output registers
+     - 3
+   * - pre-advance words of one stall (reserve)
+     - 6
+   * - total, against a watermark of 16
+     - 15
 
-Note that the reserve of four words holds when the lanes move together. With
-lanes that move one after another during a long stall, each lane can reach 4
-on its own four times. This case is open (design review, R6).
+The watermark resets to 16 in all three domains. The free count of a record
+FIFO uses the synchronized read pointer, which lags by a few ``mclk`` cycles,
+so it errs towards a smaller count and needs no reserve of its own. The cpu
+and noc FIFOs keep 48 of their 64 entries above the watermark. The mem skid
+buffer has 24 entries, which leaves 8 above the watermark for ordinary mem
+traffic. The overload run checks that nothing is lost at these values.
+
+Pre-advance words
+~~~~~~~~~~~~~~~~~
+
+The tapped synchronizers sit ahead of the stall gate and keep running, so a
+lane's live pointer can move while its domain is stalled. A 16-entry queue
+moves by at most 16 while its own domain is stopped, which is more than the
+7 that an event word can carry for a lane. The movement is therefore written
+in pre-advance words (bit 54), which replay applies in stalled cycles of its
+own (design review, R1 and R6):
+
+* The lane references stand still in stalled cycles, so each lane's
+  pending movement (live pointer less reference) builds up, to at most 16.
+* Once the FIFO has more than ``WATERMARK`` free entries, the assembler
+  writes a pre-advance word in every stalled cycle in which some lane has 4
+  or more pending. Each word carries every lane's pending movement, at most
+  7 a lane, and moves the references on by it. Once started, the words go on
+  to the end of the stall and may use the reserve.
+* The stall request drops only in a cycle in which no lane has 4 or more
+  pending. Pre-advance words go on by the same rule while the release
+  passes the output registers.
+
+Because one word serves all lanes, lanes that move one after another share
+words. A far pointer moves by at most two in one domain cycle, so at most 5
+is left for the first domain cycle after the stall, which its event word
+carries. A stall costs at most five pre-advance words, and six are reserved.
+The delta rules for these words are given in the interface note (Record
+stall).
 
 Drop mode, stop, errors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +288,9 @@ Start pointers
 Every record begins with START_LO and START_HI, which carry each lane's
 pointer in cycle 0. At the start edge the scheduler loads its forced pointers
 from them, and it stalls its domain until each live tap has reached its
-START value (change 2). Taking the forced pointers from the live taps instead
-would copy any difference between the two runs into all later forces.
+START value (design review, R2). Taking the forced pointers from the live
+taps instead would copy any difference between the two runs into all later
+forces.
 
 Stall contract
 ~~~~~~~~~~~~~~
@@ -258,36 +303,84 @@ domain's logic. The scheduler stalls its domain:
   pointer of the same lane,
 * for one cycle for each pre-advance word.
 
+Only the lanes that the next word moves are checked. A lane at rest can
+have a live pointer 16 ahead of its forced one (its queue full), which the
+rule reads as passed, and waiting on it deadlocks replay (Protocol models,
+finding 1).
+
 The count runs on the cycles for which the scheduler decided not to stall.
 Force, match and stall pass through the same three registers, so each cycle
-that the count skips is the cycle that the stall removes (finding D1). If
-the count followed the registered stall output instead, it would skip the
-wrong cycles and shift all later events.
+that the count skips is the cycle that the stall removes (design review,
+D1). If the count followed the registered stall output instead, it would
+skip the wrong cycles and shift all later events.
+
+The readiness check for a domain cycle uses the tap of the clock cycle five
+cycles before it. The pointer that the domain's logic used in clock cycle
+``n-5`` is in the tap register from the start of cycle ``n-4``, the
+registered compare holds the result from ``n-3``, and the decision made in
+that cycle passes the three output registers to reach the pins in cycle
+``n``. Live pointers never move backwards, so the older value can only add a
+stall, never let a forced pointer pass a live one. A forced move that waits
+for its live pointer therefore costs up to five stalled cycles more than the
+crossing itself needs.
 
 The block waits on the tapped synchronizers and on the memory controller
 during a stall. Both must therefore run on free-running clocks ahead of the
-stall gate, with only the logic after the force muxes stalled (finding D4).
-The integration notes state this for the SoC.
+stall gate, with only the logic after the force muxes stalled (design
+review, D4). The integration notes state this for the SoC.
 
 End of replay
 ~~~~~~~~~~~~~
 
-When any domain reaches a STOP, OVERFLOW or ERROR marker at its delta, finds
-a double-bit error, or is reset alone, replay ends in all domains, and
-``STATUS`` records the domain and the cause (change 5). Ending one domain
-alone would leave the others forced and waiting for a crossing that the
-released domain may now move on a different cycle, or not at all.
+Replay ends in all domains together. Ending one domain alone would leave
+the others forced and waiting for a crossing that the released domain may now
+move on a different cycle, or not at all (design review, R5). Replay ends
+when any domain meets one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - ``END_CAUSE``
+   * - STOP marker reached at its delta
+     - 0
+   * - OVERFLOW marker reached at its delta
+     - 1
+   * - ERROR marker reached at its delta
+     - 2
+   * - double-bit error in the next word to apply
+     - 3
+   * - reset of the domain alone
+     - 4
+   * - error response on R (domain of ``axi_rid``)
+     - 5
+   * - end of the recorded data
+     - 6
+
+A record can lose its closing marker, when its domain was reset or an error
+stopped it before the marker reached DRAM. After the last of the
+``RECORDED_LEN`` bursts of a domain the ring steering therefore adds an
+ERROR marker with the end-of-data bit and delta 1, so every replay ends
+(design review, R8). An error response on R ends replay as well, because a
+domain that waited for the lost words would stall for good (design review,
+R7). The beats of that burst from the error on are discarded.
+
+Every ``force_en``, ``match`` and ``stall`` falls within eight cycles of its
+domain, counted from the break's arrival in ``mclk`` as the interface note
+gives it (End of replay). ``STATUS`` records the domain (``END_DOMAIN``) and
+the cause (``END_CAUSE``). Replay is exact up to the first break.
 
 Ring segments
 -------------
 
 The ring holds 1,024 words (four banks of 256), which is 32 bursts. Word
 ``w`` lies in bank ``w mod 4`` at row ``w / 4``. Every access moves an
-aligned pair (banks 0 and 1, or 2 and 3), which is also one AXI4 beat. At one
-event a cycle each side then needs a bank pair on half of the cycles, and
-spill or fill can run at two words a cycle to catch up (finding D2). With
-single-word accesses the writer can only pass the reader by taking the bank
-that the reader holds, so a segment that falls behind never recovers.
+aligned pair (banks 0 and 1, or 2 and 3), which is also one AXI4 beat. At
+one event a cycle each side then needs a bank pair on half of the cycles,
+and spill or fill can run at two words a cycle to catch up (design review,
+D2). With single-word accesses the writer can only pass the reader by taking
+the bank that the reader holds, so a segment that falls behind never
+recovers.
 
 Each domain has a segment, so that a domain whose FIFO is full does not
 hold back the replay words of another. A single common ring in
@@ -321,10 +414,13 @@ Start is a level input in each domain's own clock, driven by the SoC from the
 domain's reset release. A register write only arms. A start that crossed
 from ``rclk`` or ``mclk`` through synchronizers could land a cycle either way
 in record and in replay, and the forced crossings would move by the
-difference (finding D6).
+difference (design review, D6). The arm reaches every domain before
+``reg_ack`` of the arm write rises, and the SoC raises start only after that
+acknowledge, so no start edge is missed (design review, R9).
 
 Start comes before the domain's first active cycle by the fixed output
-latency, in both modes (change 3). With the start edge at clock edge E0:
+latency, in both modes (design review, R3). With the start edge at clock
+edge E0:
 
 .. list-table::
    :header-rows: 1
@@ -352,27 +448,26 @@ would reach the domain three cycles late.
 Changes to the plan
 -------------------
 
-A second review of the plan, made by reading the plan and the requirements,
-led to five changes. Each is a row of the design review table.
+A second review of the plan worked five cases through it and led to the
+changes below. The design review table holds them as rows R1 to R5, and rows
+R6 to R9 record what the interface note settled afterwards.
 
 1. Pre-advance words. Pointers keep moving during a record stall, so a lane
-   could gain up to 16 in a stall. The lane references freeze in
-   record-stalled cycles, the assembler writes a pre-advance word in a
-   stalled cycle when a lane's pending movement reaches 4, and replay applies
-   each one in a stalled cycle of its own before the next event. The
-   watermark reserves four entries for them, and the mem skid buffer grows
-   from 8 to 16 entries.
-2. Start pointers. Every record begins with START_LO and START_HI. Replay
-   loads its forced pointers from them and stalls until the live taps have
-   reached those values.
+   can gain up to 16 in one stall. The lane references freeze in stalled
+   cycles, the assembler writes pre-advance words once the FIFO has room
+   again, the watermark keeps a reserve for them, and replay applies each in
+   a stalled cycle of its own (Pre-advance words above).
+2. Start pointers. Every record begins with START_LO and START_HI, which
+   carry each lane's pointer in cycle 0. Replay loads its forced pointers
+   from them and stalls until the live taps have reached those values.
 3. Start timing. Start comes three cycles before the first active cycle in
-   both modes. Record counts from the first active cycle, and replay from start.
-4. Far-side FIFO reset. Assertion and release of the far-side reset are both
-   synchronized, transfers are blocked while either side is in reset, and a
-   side clears its pointers only once it sees the far side blocked too.
-5. Early end. A closing marker, a double-bit error or a reset of one domain
-   alone in replay ends replay in all domains, and ``STATUS`` records the
-   domain and the cause.
+   both modes. Record counts from the first active cycle, and replay from
+   start.
+4. Far-side FIFO reset. The ``masan_fifo_flush`` handshake synchronizes
+   assertion and release into the far side, blocks transfers on both sides,
+   and holds the resetting side's Gray pointer until the far side confirms.
+5. Early end. Replay ends in all domains on the first break, and ``STATUS``
+   records the domain and the cause (End of replay above).
 
 Floorplan
 ---------
@@ -382,7 +477,7 @@ Area and outline
 
 The core is 1.6 wide to 1 high, long east to west. It is sized so that the
 standard cells after the scan swap, the tap cells and the macros fill 52% of
-it (finding D9):
+it (design review, D9):
 
 .. math::
 
@@ -390,9 +485,11 @@ it (finding D9):
    \qquad H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
 
 Here 0.073 um2 is the area that an SDFHx1 adds to a DFFHQNx1. ``A_synth`` and
-``N_flop`` come from the cell report of the first full-size synthesis
-(recorded in ``runs/``), and ``A_tap`` from the tap cells that the floorplan
-stage inserts. Until that run exists, the figures are the plan's estimate:
+``N_flop`` come from the cell report of the synthesized netlist, and
+``A_tap`` from the tap cells that the floorplan stage inserts, so the
+floorplan script recomputes the outline on every run. The table is the
+plan's estimate, from no run. The runs table records the outline that each
+synthesis gives.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +515,12 @@ stage inserts. Until that run exists, the figures are the plan's estimate:
    * - core outline
      - about 164 by 102.5 um
      -
+
+The first syntheses of the full RTL give about 11,600 flops and 7,300 um2 of
+cells, well above this estimate, and the floorplan script sizes the core to
+about 192 by 120 um from them (runs table). The checks of macro spacing and
+pin pitch below are made at the smaller outline, so they hold at the larger
+one as well.
 
 The die adds the core margin set in the floorplan script. Signals route on
 M2 to M7, and M1 carries the cell pins and the follow-pin rails.
@@ -497,10 +600,12 @@ output are placed at their edge.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid has follow-pin rails on M1 and M2 and straps on M5 and M6, with
-pitches from the IR budget. The block's supply pins are straps on M7. The
-macros' supply rails are on M4, and the M5 straps over them tie them in. Each
-FIFO macro gets a strap of each rail across it.
+The grid has follow-pin rails on M1 and M2, and straps of each rail on M5
+and M6 at a pitch of 5.4 um. The block's supply pins are straps on M7 at
+10.8 um. The macros' supply rails are on M4, and the M5 straps over them tie
+them in. A FIFO macro is only 8.36 um wide and could fall between two core
+straps of one rail, so each gets M5 straps of its own, of each rail, at
+2.7 um.
 
 Static IR drop is limited to 3% of the supply on each rail. The block is flat
 and one level, so the 3% belongs to this level alone, and no flat timing
@@ -526,9 +631,54 @@ macros have only a typical view:
      - 4.3 mA
      - 12.8 W/mm2
 
-The FIFO macro is the densest load, at 4.3 mA over 8.36 um of width, which is
-why it gets straps across it. The standard-cell power comes from the
-workload run's activity on the final netlist, which has not been run yet.
+The standard-cell power comes from the workload run's activity on the final
+netlist, which has not been run yet.
+
+We size the grid against 21 mV, which is 3% of the 0.7 V supply of the
+typical corner at which static drop is judged. The estimate takes each
+layer's resistance per um for a minimum-width wire from the platform's layer
+RC, scaled to the strap width, and one via cut at each step from M2 to M6
+and two from M6 to M7. The M7 pins are taken as ideal, because the sign-off
+check feeds each net over them. Each part is taken at its worst point
+between two feeds, and the parts are added, which overstates the drop. All
+figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path, cell power spread evenly
+     - fed every
+     - resistance
+     - drop per W/mm2
+   * - M1 and M2 rails in parallel, each feeding 0.54 um of rows
+     - 5.4 um
+     - 27.9 ohm/um
+     - 0.08 mV
+   * - M5 straps, 0.12 um wide, each feeding a 5.4 um column
+     - 5.4 um
+     - 3.9 ohm/um
+     - 0.11 mV
+   * - M6 straps, 0.288 um wide, each feeding a 5.4 um band
+     - 10.8 um
+     - 1.3 ohm/um
+     - 0.15 mV
+   * - vias from M2 up to M7
+     -
+     -
+     - 1.0 mV
+   * - total
+     -
+     -
+     - about 1.4 mV
+
+Cells alone could therefore draw about 15 W/mm2 before they used the
+budget. The worst point is a FIFO macro. Its 4.3 mA leaves through about
+five M6 straps of each net, and in the worst position each strap sends half
+of its 0.86 mA through 5.4 um of M6 to an M7 pin on either side (3.1 mV) and
+through the M6 to M7 via there (1.8 mV). Each M5 to M6 via over the macro
+carries about 0.29 mA (3.4 mV). That is about 8 mV, which leaves 13 mV for
+cells around the macro, or about 9 W/mm2. The sign-off IR check gives the
+real figure once the workload run has given the cell power.
 
 Timing budgets at SS
 --------------------
@@ -563,15 +713,15 @@ that include a macro arc are estimates.
    * - tap pin to lane register (``cclk``)
      - 55% of 833 ps after the 45% input budget, less 25 uncertainty and 40
        setup
-     - about 390 ps for the driver and wire, less up to 30 where the port
+     - about 375 ps for the driver and wire, less up to 30 where the port
        register's clock is early
    * - flop to east pin (``cclk``)
      - 50% of 833 ps after the output budget, less 25 uncertainty and 102
        clock-to-out
-     - about 290 ps for wire and buffers, less up to 30 where the port
+     - about 275 ps for wire and buffers, less up to 30 where the port
        register's clock is late
 
-The logic budgets divide what is left by 1.05 for the data-path derate. The
+Every budget divides what is left by 1.05 for the data-path derate. The
 port budgets count from the mean clock arrival at the domain's registers,
 which is why a port register must stay within 30 ps of that mean. The
 ``nclk`` and ``mclk`` versions of the port paths have more room in
@@ -586,7 +736,8 @@ targets are a skew of 80 ps within each domain away from scheduled
 endpoints, and an insertion delay of at most 350 ps on ``mclk``, ``cclk``
 and ``nclk``. Scaling the kit's measured 300 ps LVT tree by the RVT to LVT
 delay ratio of BUFx12 at SS (53.7 to 41.8 ps) puts an RVT tree near 368 ps,
-over the limit, so the clock buffers are LVT and the flops RVT (finding D8).
+over the limit, so the clock buffers are LVT and the flops RVT (design
+review, D8).
 
 An offset is an endpoint's clock arrival less the mean arrival at the other
 registers of its domain. The schedule below is the plan. The routed values
@@ -641,10 +792,10 @@ hold buffer. A clock early by about 35 ps at FF (60 ps at SS) clears them.
 Each macro clock pin is taken off before the tree is built. Afterwards it
 gets a buffer of its own, driven from a chosen level of its domain's tree,
 with a delay cell where that level alone misses the plan by more than 10 ps
-(finding D7). One LVT tree level is about 42 ps, so whole levels give -42 or
--84 and cannot meet both -60 and -80 within 15 ps. Hanging a 25 fF macro pin
-on a leaf buffer would also delay that buffer's flops by about 14 ps. A
-two-clock macro sits on two trees, one for each clock pin.
+(design review, D7). One LVT tree level is about 42 ps, so whole levels give
+-42 or -84 and cannot meet both -60 and -80 within 15 ps. Hanging a 25 fF
+macro pin on a leaf buffer would also delay that buffer's flops by about
+14 ps. A two-clock macro sits on two trees, one for each clock pin.
 
 Hold is repaired at SS and FF together, and hold buffers must stay under 8%
 of standard-cell area, about 400 um2 at the estimate above.
@@ -764,23 +915,9 @@ runs once per test, on the RTL in CI and on the netlists at sign-off:
    * - ``vectors``
      - the reference model's vectors, odd event counts, end of trace
 
-The replay ordering is model-checked in Murphi (rumur). The models are in
-``formal/`` and are run by ``make model`` outside CI:
-
-* ``masan_messages.m`` has the messages through segment, FIFO and scheduler,
-  forces and stalls against a live source pointer, per-domain segments and
-  the end of replay in all domains. A message that a state does not expect is
-  an error.
-* ``masan_scheduler.m`` has the scheduler pipeline cycle by cycle, with its
-  queue, count, stall decision, three east registers and pre-advance words,
-  and only the stalls and bypasses that the interface note states.
-
-Both are at the smallest size at which requests collide: two domains, a
-crossing each way between them and a few events. They check ownership, data
-(a forced pointer never passes the live one), order (each event on its
-recorded cycle) and deadlock. Each counterexample becomes a bench test. The
-models have not been run at the time of writing, so their results and what
-they leave out are not given here yet.
+The five cases of the second review (design review, R1 to R5) each have a
+directed check in one of these runs, which prints ``CASE n PASS`` or
+``CASE n FAIL`` with the row's number.
 
 The project's scripts cover what the sign-off command does not measure: the
 floorplan check in CI (``scripts/check_floorplan.py``, utilization, keep-outs,
@@ -789,3 +926,202 @@ insertion delay, SLVT share and hold-buffer area on the routed database, a
 scan shift simulation through all chains, and a short four-state simulation
 in Icarus in which no control output is unknown after reset. None of them
 has been run on this design yet.
+
+Protocol models
+---------------
+
+The replay ordering is model-checked in Murphi (rumur), at the smallest size
+at which requests collide. The models are in ``formal/``, and ``make model``
+runs them outside CI, each followed by broken variants that must fail. The
+verifiers are built with ``-O2 -mcx16`` and run on two threads.
+
+* ``masan_messages.m`` has two domains with a 2-entry queue each way, two
+  writes each, four domain cycles and STOP. Words go through segment, FIFO
+  and scheduler, and forces and stalls act against the live pointers. A
+  message that a state does not expect is an error.
+* ``masan_scheduler.m`` has the scheduler of one domain and one lane, edge
+  by edge, with its queue, count, stall decision, three east registers and
+  pre-advance words, and only the stalls and bypasses that the interface
+  note states.
+
+They check ownership, data (a forced pointer never passes the live one, and
+no entry is read before it is written), order (each event on its recorded
+domain cycle) and deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``masan_scheduler.m``
+     - 1,453,921
+     - 9,081,639
+     - 109 s
+     - no error
+   * - ``masan_messages.m``
+     - 2,546,058
+     - 10,673,191
+     - 39 s
+     - no error
+
+Every broken variant fails as it should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - model
+     - what it breaks
+     - fails with
+   * - ``COUNT_ON_PIN``
+     - scheduler
+     - count follows the registered stall output (design review, D1)
+     - forced pointer differs from the record
+   * - ``UNEQUAL_REGISTERS``
+     - scheduler
+     - stall passes one register fewer than force and match
+     - forced pointer differs from the record
+   * - ``PRE_DELTA_ZERO``
+     - scheduler
+     - first pre-advance word of a stall has delta 0
+     - forced pointer differs from the record
+   * - ``PRE_ON_DOMAIN_CYCLE``
+     - scheduler
+     - pre-advance word applied on a domain cycle
+     - forced pointer differs from the record
+   * - ``SKIP_READINESS``
+     - scheduler
+     - no readiness check
+     - forced pointer passes the live one
+   * - ``FREEZE_LIVE``
+     - scheduler
+     - tapped synchronizer stopped by its own stall (design review, D4)
+     - replay never ends
+   * - ``FULL_AT_CYCLE0``
+     - scheduler
+     - tapped queue full before cycle 0 (finding 2 below)
+     - replay never ends
+   * - ``SHARED_RING``
+     - messages
+     - one ring in merge order instead of a segment a domain
+     - deadlock
+   * - ``FREEZE_SYNC``
+     - messages
+     - tapped synchronizers stopped by the stall (design review, D4)
+     - deadlock
+   * - ``FULL_AT_CYCLE0``
+     - messages
+     - as above, with two domains
+     - deadlock
+   * - ``RESTING_LANES``
+     - messages
+     - readiness also checks lanes that the word does not move
+     - deadlock
+   * - ``FORCE_LATE``
+     - messages
+     - a forced pointer reaches the domain one cycle late
+     - a replayed domain cycle differs from its record
+   * - ``NO_READINESS``
+     - messages
+     - words applied without the readiness check
+     - an entry is read before it is written
+
+``make model`` takes about 7 minutes in all, most of it in the two liveness
+variants of the scheduler model.
+
+Findings
+~~~~~~~~
+
+1. The readiness check must cover only the lanes that the next word moves.
+   A reader whose forced write pointer is W can face a live pointer of
+   W + 16, when it has read everything it was told of and the writer has
+   filled the queue since. The difference is then 16, which the rule counts
+   as passed. A check of that resting lane makes the reader wait for the
+   writer while the writer waits for the reader. Vector case 3 is this
+   counterexample.
+2. Cycle 0 cannot tell a full queue from an empty one. A queue that was
+   empty at its reader's cycle 0 in record (START = W) and is full before
+   that cycle 0 in replay (live W + 16) reads as passed, so the domain holds
+   cycle 0 for good while the writer waits for it. The opposite case (full
+   in record, empty in replay) gives the same difference, and there holding
+   is right, so no change to the check can serve both. The models assume
+   that a queue its reader found empty at cycle 0 in record has not filled
+   before that cycle 0 in replay. A writing domain started up to 15 writes
+   ahead of its readers is safe (vector case 3 starts with 15).
+3. The fix of design review D1 needs both of its halves. The count must run
+   on the decided stall, and the stall must pass as many registers as force
+   and match. Either alone misplaces events.
+4. Pre-advance words need both rules of the interface note. The first word
+   of a stall carries the delta of the next domain cycle (with delta 0 it
+   is applied early), and each is applied in a stalled cycle of its own (on
+   a domain cycle it shifts every later event by one).
+5. Stopping the tapped synchronizers with the stall, or sharing one ring in
+   merge order, deadlocks replay, which confirms design review D4 and the
+   per-domain segments. Without the readiness check a word reads an entry
+   before it is written, so the check protects data as well as order.
+6. A double-bit error ends replay when the damaged word becomes the next
+   word to apply. Its delta cannot be trusted, but the words ahead of it are
+   good and are applied first.
+
+Decisions taken in the models and the reference model:
+
+* While the scheduler holds cycle 0, stall is high and ``force_en`` and
+  ``match`` are low. ``force_en`` rises with cycle 0.
+* The readiness check sees the tap of five clock cycles earlier. The bench
+  vectors do not depend on it, because the generator checks that the pins
+  are the same for every latency from 4 to 8.
+* Once a stalled cycle has seen more than ``WATERMARK`` free entries, every
+  later stalled cycle of the same stall may take a pre-advance word.
+* An OVERFLOW marker stands on the domain cycle of the first discarded
+  word, with that word's delta, so replay ends where the record lost
+  information. Its payload counts the domain cycles from there to the last
+  one before four entries are free again. A stop request seen while
+  dropping is not written.
+* When two breaks come less than 5 ns apart, either may be the one that
+  ``STATUS`` records. A scheduler's end request reaches ``mclk`` within one
+  cycle of its domain and three ``mclk`` cycles, at most about 4.3 ns for
+  noc.
+
+Each counterexample is also a bench test: the resting lane (vector case 3),
+cycle 0 with a queue full in record and empty in replay, force, match and
+stall changing on the same edge, the pre-advance words of vector case 1,
+forces checked against the live taps at the pins, a double-bit error deep in
+a record, the OVERFLOW position and two breaks close together.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither model runs past five minutes. The scheduler model took 264 s with
+every START value from 0 to 4, so START was cut to either end of its range,
+which still gives every difference between START and the live pointer.
+
+The message model leaves out:
+
+* pre-advance, quiet, PAD and ERROR words and SEC-DED (its words are START,
+  event and STOP),
+* the scheduler pipeline, since the scheduler decides and the domain runs in
+  one step,
+* the fill, which keeps every segment supplied, and it treats the replay
+  FIFO and scheduler queue as one 2-word stage,
+* record stalls and drop mode,
+* any end of replay other than the first STOP, which ends both domains at
+  once.
+
+The scheduler model leaves out:
+
+* more than one lane and full pointer widths. Pointers are scaled to a
+  4-entry queue (passed when 1 to 4 ahead), advances to 3, the pre-advance
+  threshold to 2 and the quiet delta to 3, with five recorded cycles,
+  ``SCHED_DEPTH`` 2 and three words in flight ahead of it,
+* the five-cycle age of the live pointer. It sees the live pointer one edge
+  old, which only removes stalls and never adds a pass,
+* a far writer that writes beyond what the record shows by its STOP,
+* START values other than 0 and the full queue depth.
+
+The reference model (``model/masan_model.py``) records with STOP or
+OVERFLOW. It does not produce a record closed by ERROR (full region, error
+on B), but its replay ends correctly on an ERROR marker, the end of data, an
+error on R and a reset of one domain alone.
