@@ -1,20 +1,21 @@
--- Record and replay of two domains joined by a queue in each direction.
-
 const
   -- SIZES
   DOMAINS: 2;
   CYCLES: 4;                     -- domain cycles before STOP
   WRITES: 2;                     -- entries each domain writes into its outgoing queue
   QUEUE_DEPTH: 2;
-  POINTER_MODULUS: 4;            -- Gray pointer of a 2-entry queue, scaled from 32
+  POINTER_MODULUS: 4;            -- twice the queue depth, as 32 is for a 16-entry queue
   PASS_WINDOW: 2;                -- forced has passed live when (forced - live) mod 4 is 1 or 2
   MAX_WORDS: 5;                  -- START, up to three events, STOP
   QUEUED_WORDS: 2;               -- replay FIFO and scheduler queue together
 
-  -- BROKEN VARIANTS, flipped by run_models.sh
+  -- BROKEN VARIANTS, switched on by run_models.sh
   SHARED_RING: false;            -- one ring in merge order instead of a segment a domain
   FREEZE_SYNC: false;            -- tapped synchronizers stop while their domain is stalled (finding D4)
-  FULL_AT_CYCLE0: false;         -- a tapped queue may be full before cycle 0
+  FULL_AT_CYCLE0: false;         -- a tapped queue may fill up before its reader's cycle 0
+  RESTING_LANES: false;          -- readiness also checks the lanes that a word does not move
+  FORCE_LATE: false;             -- an event's forced pointers reach the domain one cycle late
+  NO_READINESS: false;           -- words are applied without the readiness check
 
 type
   domain_t: 0..DOMAINS-1;
@@ -32,8 +33,12 @@ type
     full: boolean;
     sequence: pointer_t;
   end;
-  run_phase_t: enum { RECORDING, REPLAYING };
-  replay_phase_t: enum { HOLD0, RUN, ENDED };
+  step_t: record                 -- queue pointers of a domain after one of its domain cycles
+    write: pointer_t;
+    read: pointer_t;
+  end;
+  run_phase_t: enum { RECORDING, REPLAYING, REPLAYED };
+  replay_phase_t: enum { HOLD0, RUN };
 
 var
   run_phase: run_phase_t;
@@ -52,6 +57,7 @@ var
   position: array [domain_t] of cycle_t;         -- domain cycle of the last word
   words: array [domain_t] of array [0..MAX_WORDS-1] of word_t;
   word_count: array [domain_t] of word_index_t;
+  trace: array [domain_t] of array [0..CYCLES-1] of step_t;
   merged: array [0..DOMAINS*MAX_WORDS-1] of domain_t;
   merged_count: 0..DOMAINS*MAX_WORDS;
 
@@ -67,13 +73,12 @@ var
   replay_phase: array [domain_t] of replay_phase_t;
   forced: array [domain_t] of array [lane_t] of pointer_t;
   stalled: array [domain_t] of boolean;
-  replay_end: boolean;
 
--- HELPERS
-function passed(f: pointer_t; l: pointer_t): boolean;
+-- FUNCTIONS
+function passed(forced_value: pointer_t; live_value: pointer_t): boolean;
 var difference: 0..POINTER_MODULUS-1;
 begin
-  difference := (f + POINTER_MODULUS * (WRITES + 1) - l) % POINTER_MODULUS;
+  difference := (forced_value + POINTER_MODULUS * (WRITES + 1) - live_value) % POINTER_MODULUS;
   return difference >= 1 & difference <= PASS_WINDOW;
 end;
 
@@ -95,6 +100,15 @@ begin
     undefine slots[other][read_pointer[d] % QUEUE_DEPTH].sequence;
     read_pointer[d] := read_pointer[d] + 1;
   end;
+end;
+
+-- a replayed domain cycle must do what the recorded one did
+procedure replay_cycle(d: domain_t);
+begin
+  run_logic(d, forced[d][0], forced[d][1]);
+  assert write_pointer[d] = trace[d][cycle[d]].write & read_pointer[d] = trace[d][cycle[d]].read
+    "order: a replayed domain cycle differs from its record";
+  cycle[d] := cycle[d] + 1;
 end;
 
 procedure write_word(d: domain_t; kind: kind_t; delta: cycle_t; first: pointer_t; second: pointer_t);
@@ -128,6 +142,25 @@ begin
   end;
 end;
 
+-- replay ends in every domain at the first STOP
+procedure end_replay();
+begin
+  run_phase := REPLAYED;
+  undefine started;
+  undefine cycle;
+  undefine write_pointer;
+  undefine read_pointer;
+  undefine slots;
+  undefine tap;
+  undefine position;
+  undefine ring_read;
+  undefine applied;
+  undefine shared_read;
+  undefine replay_phase;
+  undefine forced;
+  undefine stalled;
+end;
+
 -- START
 procedure initialize();
 begin
@@ -136,6 +169,7 @@ begin
   undefine reference;
   undefine position;
   undefine words;
+  undefine trace;
   undefine merged;
   merged_count := 0;
   for d: domain_t do
@@ -148,7 +182,6 @@ begin
   undefine replay_phase;
   undefine forced;
   undefine stalled;
-  replay_end := false;
 end;
 
 startstate
@@ -159,7 +192,7 @@ end;
 -- SYNCHRONIZERS AND START EDGES
 ruleset d: domain_t do
   rule "incoming write pointer reaches the domain"
-    tap[d][0] < write_pointer[1 - d]
+    run_phase != REPLAYED & tap[d][0] < write_pointer[1 - d]
     & !(FREEZE_SYNC & run_phase = REPLAYING & stalled[d])
   ==>
   begin
@@ -167,7 +200,7 @@ ruleset d: domain_t do
   end;
 
   rule "outgoing read pointer reaches the domain"
-    tap[d][1] < read_pointer[1 - d]
+    run_phase != REPLAYED & tap[d][1] < read_pointer[1 - d]
     & !(FREEZE_SYNC & run_phase = REPLAYING & stalled[d])
   ==>
   begin
@@ -175,7 +208,7 @@ ruleset d: domain_t do
   end;
 
   rule "start edge"
-    !started[d]
+    run_phase != REPLAYED & !started[d]
   ==>
   begin
     started[d] := true;
@@ -193,14 +226,7 @@ ruleset d: domain_t do
       write_word(d, START, 0, tap[d][0], tap[d][1]);
       reference[d] := tap[d];
       position[d] := 0;
-      run_logic(d, tap[d][0], tap[d][1]);
-      cycle[d] := 1;
-    elsif cycle[d] = CYCLES then
-      write_word(d, STOP, cycle[d] - position[d], 0, 0);
-      undefine reference[d];
-      undefine position[d];
-      stopped[d] := true;
-    else
+    elsif cycle[d] < CYCLES then
       first := tap[d][0] - reference[d][0];
       second := tap[d][1] - reference[d][1];
       if first + second > 0 then
@@ -208,7 +234,17 @@ ruleset d: domain_t do
         reference[d] := tap[d];
         position[d] := cycle[d];
       end;
+    end;
+
+    if cycle[d] = CYCLES then
+      write_word(d, STOP, cycle[d] - position[d], 0, 0);
+      undefine reference[d];
+      undefine position[d];
+      stopped[d] := true;
+    else
       run_logic(d, tap[d][0], tap[d][1]);
+      trace[d][cycle[d]].write := write_pointer[d];
+      trace[d][cycle[d]].read := read_pointer[d];
       cycle[d] := cycle[d] + 1;
     end;
   end;
@@ -227,7 +263,6 @@ begin
     applied[d] := 0;
     replay_phase[d] := HOLD0;
     stalled[d] := false;
-    undefine position[d];
   end;
   shared_read := 0;
 end;
@@ -258,7 +293,7 @@ end;
 -- REPLAY SCHEDULER AND DOMAIN, one decision a domain clock cycle
 ruleset d: domain_t do
   rule "replay domain clock"
-    run_phase = REPLAYING & started[d] & replay_phase[d] != ENDED
+    run_phase = REPLAYING & started[d]
   ==>
   var
     word: word_t;
@@ -266,86 +301,78 @@ ruleset d: domain_t do
     stall: boolean;
   begin
     stall := true;
-    if replay_end then
-      replay_phase[d] := ENDED;
-      stall := false;
-    elsif applied[d] = ring_read[d] then
-      stall := true;
-    else
+    if applied[d] < ring_read[d] then
       word := words[d][applied[d]];
       if replay_phase[d] = HOLD0 then
         assert word.kind = START "message: first word of a record is not START";
-        forced[d] := word.value;
         ready := true;
         for lane: lane_t do
-          if passed(forced[d][lane], tap[d][lane]) then
+          if !NO_READINESS & passed(word.value[lane], tap[d][lane]) then
             ready := false;
           end;
         end;
         if ready then
-          run_logic(d, forced[d][0], forced[d][1]);
+          forced[d] := word.value;
           applied[d] := applied[d] + 1;
           position[d] := 0;
-          cycle[d] := 1;
           replay_phase[d] := RUN;
           stall := false;
-        else
-          undefine forced[d];
-          stall := true;
+          replay_cycle(d);
         end;
       else
         assert word.kind != START "message: START inside a record";
-        if position[d] + word.delta = cycle[d] then
-          if word.kind = STOP then
-            replay_end := true;
-            replay_phase[d] := ENDED;
-            stall := false;
-          else
-            ready := true;
-            for lane: lane_t do
-              if word.value[lane] > 0 & passed(forced[d][lane] + word.value[lane], tap[d][lane]) then
-                ready := false;
-              end;
-            end;
-            if ready then
-              for lane: lane_t do
-                forced[d][lane] := forced[d][lane] + word.value[lane];
-              end;
-              applied[d] := applied[d] + 1;
-              position[d] := cycle[d];
-              stall := false;
-            else
-              stall := true;
+        assert position[d] + word.delta >= cycle[d] "order: word due on a cycle already run";
+        if position[d] + word.delta > cycle[d] then
+          stall := false;
+          replay_cycle(d);
+        elsif word.kind = STOP then
+          stall := false;
+          end_replay();
+        else
+          ready := true;
+          for lane: lane_t do
+            if !NO_READINESS & (word.value[lane] > 0 | RESTING_LANES)
+               & passed(forced[d][lane] + word.value[lane], tap[d][lane]) then
+              ready := false;
             end;
           end;
-        else
-          assert position[d] + word.delta > cycle[d] "order: word due on a cycle already run";
-          stall := false;
-        end;
-        if !stall & replay_phase[d] = RUN then
-          run_logic(d, forced[d][0], forced[d][1]);
-          cycle[d] := cycle[d] + 1;
+          if ready then
+            applied[d] := applied[d] + 1;
+            position[d] := cycle[d];
+            stall := false;
+            if FORCE_LATE then
+              replay_cycle(d);
+            end;
+            for lane: lane_t do
+              forced[d][lane] := forced[d][lane] + word.value[lane];
+            end;
+            if !FORCE_LATE then
+              replay_cycle(d);
+            end;
+          end;
         end;
       end;
     end;
-    stalled[d] := FREEZE_SYNC & stall & replay_phase[d] != ENDED;
+    if run_phase = REPLAYING then
+      stalled[d] := FREEZE_SYNC & stall;
+    end;
   end;
 end;
 
 -- a finished run starts again, so that only a real deadlock stutters
 rule "replay over"
-  run_phase = REPLAYING & forall d: domain_t do replay_phase[d] = ENDED endforall
+  run_phase = REPLAYED
 ==>
 begin
   initialize();
 end;
 
 -- PROPERTIES
--- The cycle-0 check cannot tell a live pointer that leads START by the whole
--- queue from one that lags it by the whole queue, so the model drops states
--- where a waiting domain sees such a lead, unless FULL_AT_CYCLE0.
+-- A live pointer that leads START by the whole queue cannot be told from one
+-- that lags it by the whole queue, so the model drops the states in which a
+-- domain waiting for cycle 0 sees such a lead, unless FULL_AT_CYCLE0.
 assume "no live pointer leads START by the queue depth before cycle 0"
-  FULL_AT_CYCLE0 | run_phase = RECORDING
+  FULL_AT_CYCLE0 | run_phase != REPLAYING
   | forall d: domain_t do
       replay_phase[d] != HOLD0 | word_count[d] = 0
       | (tap[d][0] < words[d][0].value[0] + QUEUE_DEPTH
@@ -353,10 +380,10 @@ assume "no live pointer leads START by the queue depth before cycle 0"
     endforall;
 
 invariant "forced pointers never pass the live pointers"
-  run_phase = RECORDING
+  run_phase != REPLAYING
   | forall d: domain_t do
       replay_phase[d] != RUN | (forced[d][0] <= write_pointer[1 - d] & forced[d][1] <= read_pointer[1 - d])
     endforall;
 
-liveness "replay ends in every domain"
-  run_phase = REPLAYING & forall d: domain_t do replay_phase[d] = ENDED endforall;
+liveness "replay ends"
+  run_phase = REPLAYED;

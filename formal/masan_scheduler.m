@@ -1,36 +1,37 @@
--- Replay scheduler of one domain, one rule per edge of the domain clock.
-
 const
   -- SIZES
   RECORD_CYCLES: 5;              -- recorded domain cycles, STOP on the last
   SCHED_DEPTH: 2;
   SUPPLY_DEPTH: 3;               -- words between DRAM and the scheduler queue
   ITEM_DEPTH: 6;
-  MAX_POINTER: 20;               -- unwrapped pointer bound of the model
-  POINTER_MODULUS: 8;            -- tap width scaled from 32 to 8
+  QUEUE_DEPTH: 4;                -- tapped queue, so live leads what the domain used by at most 4
+  MAX_POINTER: 24;               -- unwrapped pointer bound: START, then at most 4 a recorded cycle
+  POINTER_MODULUS: 8;            -- twice the queue depth, as 32 is for a 16-entry queue
   PASS_WINDOW: 4;                -- forced has passed live when (forced - live) mod 8 is in 1..4
-  MAX_ADVANCE: 3;
+  MAX_ADVANCE: 3;                -- scaled from 7
   PRE_THRESHOLD: 2;              -- scaled from 4
-  STALL_MOVE_MAX: 4;             -- movement inside one record stall
+  STALL_MOVE_MAX: 4;             -- movement inside one record stall, the queue depth
   QUIET_DELTA: 3;                -- scaled from 65,535
-  QUEUE_DEPTH: 4;                -- tapped queue, so live leads the domain by at most 4
 
-  -- BROKEN VARIANTS, flipped by run_models.sh
+  -- BROKEN VARIANTS, switched on by run_models.sh
   COUNT_ON_PIN: false;           -- count runs on the registered stall pin (finding D1)
+  UNEQUAL_REGISTERS: false;      -- stall passes through one register fewer than force and match
   PRE_DELTA_ZERO: false;         -- pre-advance delta 0, applied when it reaches the head
+  PRE_ON_DOMAIN_CYCLE: false;    -- a pre-advance word is applied on a domain cycle
   SKIP_READINESS: false;         -- no readiness check
   FREEZE_LIVE: false;            -- tapped synchronizer stops while its domain is stalled (finding D4)
-  FULL_AT_CYCLE0: false;         -- the tapped queue may be full before cycle 0
+  FULL_AT_CYCLE0: false;         -- the tapped queue may fill up before cycle 0
 
 type
   pointer_t: 0..MAX_POINTER;
   cycle_t: 0..RECORD_CYCLES;
   delta_t: 0..QUIET_DELTA;
+  advance_t: 0..MAX_ADVANCE;
   kind_t: enum { EVENT, PRE, QUIET, STOP };
   word_t: record
     kind: kind_t;
     delta: delta_t;
-    advance: 0..MAX_ADVANCE;
+    advance: advance_t;
   end;
   item_t: record                 -- recorded view of one domain cycle whose pins change
     cycle: cycle_t;
@@ -48,6 +49,7 @@ type
 var
   -- RECORD SIDE
   record_cycle: cycle_t;         -- next recorded domain cycle to generate
+  record_start: pointer_t;       -- pointer of cycle 0 (START)
   record_pointer: pointer_t;
   record_gap: delta_t;           -- delta that a word on the next recorded domain cycle would carry
   record_done: boolean;
@@ -68,18 +70,18 @@ var
 
   -- DOMAIN AND SOURCE
   live: pointer_t;
-  seen_cycle: 0..RECORD_CYCLES;  -- domain cycles the domain has run
-  seen_pointer: pointer_t;
+  seen_cycle: cycle_t;           -- domain cycles the domain has run
+  seen_pointer: pointer_t;       -- entries the domain has used (reset value before cycle 0)
 
--- HELPERS
-function passed(f: pointer_t; l: pointer_t): boolean;
+-- FUNCTIONS
+function passed(forced_value: pointer_t; live_value: pointer_t): boolean;
 var difference: 0..POINTER_MODULUS-1;
 begin
-  difference := (f + POINTER_MODULUS * (MAX_POINTER + 1) - l) % POINTER_MODULUS;
+  difference := (forced_value + POINTER_MODULUS * (MAX_POINTER + 1) - live_value) % POINTER_MODULUS;
   return difference >= 1 & difference <= PASS_WINDOW;
 end;
 
-procedure push_supply(kind: kind_t; delta: delta_t; advance: 0..MAX_ADVANCE);
+procedure push_supply(kind: kind_t; delta: delta_t; advance: advance_t);
 begin
   assert supply_count < SUPPLY_DEPTH "supply overflow in the model";
   supply[supply_count].kind := kind;
@@ -119,33 +121,40 @@ begin
   load_count(granted);
 end;
 
-function ready(advance: 0..MAX_ADVANCE): boolean;
+function ready(advance: advance_t): boolean;
 begin
   return SKIP_READINESS | !passed(forced + advance, tap);
 end;
 
 -- START
--- The live pointer may already lead START when the start edge comes.
-ruleset initial_live: 0..QUEUE_DEPTH do
+-- START and the live pointer lie within one queue depth of the reset value.
+-- START at either end of that range gives every difference between them.
+ruleset start_end: boolean; initial_live: 0..QUEUE_DEPTH do
 startstate
+var start_pointer: pointer_t;
 begin
+  if start_end then
+    start_pointer := QUEUE_DEPTH;
+  else
+    start_pointer := 0;
+  end;
   record_cycle := 1;
-  record_pointer := 0;
+  record_start := start_pointer;
+  record_pointer := start_pointer;
   record_gap := 1;
   record_done := false;
   undefine supply;
   supply_count := 0;
   undefine items;
   item_count := 0;
-  push_item(0, 0, false);
+  push_item(0, start_pointer, false);
 
   phase := HOLD0;
   undefine queue;
   queue_count := 0;
   undefine count;
   after_grant := true;
-  forced := 0;
-  tap := 0;
+  forced := start_pointer;
   for i: 1..3 do
     pipe[i].enable := false;
     pipe[i].stall := false;
@@ -161,34 +170,45 @@ end;
 end;
 
 -- RECORD OF ONE DOMAIN CYCLE
--- The record is made lazily: the next recorded domain cycle is chosen once the
--- supply is empty, which keeps the state small without losing any stream.
-ruleset stall_move: 0..STALL_MOVE_MAX; move: 0..1 do
+-- The record is made lazily: the next recorded domain cycle is chosen once
+-- the supply is empty, which keeps the state small without losing a stream.
+-- stall_move: steps of the far pointer while the domain is record-stalled
+-- room_from: first of those steps in which the FIFO has room (beyond them: room only after the movement)
+-- move: step in the domain cycle itself
+-- The writer never passes what the record shows, so the record must still be
+-- able to reach a live pointer that leads START.
+ruleset stall_move: 0..STALL_MOVE_MAX; room_from: 1..STALL_MOVE_MAX+1; move: 0..1 do
   rule "record one domain cycle"
     !record_done & supply_count = 0 & stall_move + move <= QUEUE_DEPTH
+    & (stall_move = 0 & room_from = 1 | stall_move > 0 & room_from <= stall_move + 1)
     & (record_cycle = RECORD_CYCLES
        | record_pointer + stall_move + move + (RECORD_CYCLES - 1 - record_cycle) * QUEUE_DEPTH >= live)
     & (record_cycle < RECORD_CYCLES | record_pointer + stall_move >= live)
   ==>
-  var pending: 0..STALL_MOVE_MAX; pointer_before: pointer_t; advance: 0..MAX_ADVANCE;
+  var pending: 0..STALL_MOVE_MAX; pointer_before: pointer_t; advance: 0..STALL_MOVE_MAX + 1;
   begin
     pointer_before := record_pointer;
 
-    -- stall before the cycle, one step of movement per stalled clock cycle
+    -- record stall: pre-advance words once there is room, while pending reaches the threshold
     pending := 0;
-    for step: 1..STALL_MOVE_MAX do
+    for step: 1..STALL_MOVE_MAX + 2 do
       if step <= stall_move then
         pending := pending + 1;
-        if pending >= PRE_THRESHOLD then
-          if PRE_DELTA_ZERO then
-            push_supply(PRE, 0, pending);
-          else
-            push_supply(PRE, record_gap, pending);
-            record_gap := 0;
-          end;
-          record_pointer := record_pointer + pending;
-          pending := 0;
+      end;
+      if step >= room_from & step <= stall_move + 2 & pending >= PRE_THRESHOLD then
+        if pending > MAX_ADVANCE then
+          advance := MAX_ADVANCE;
+        else
+          advance := pending;
         end;
+        if PRE_DELTA_ZERO then
+          push_supply(PRE, 0, advance);
+        else
+          push_supply(PRE, record_gap, advance);
+          record_gap := 0;
+        end;
+        record_pointer := record_pointer + advance;
+        pending := pending - advance;
       end;
     end;
 
@@ -198,6 +218,7 @@ ruleset stall_move: 0..STALL_MOVE_MAX; move: 0..1 do
       record_done := true;
     else
       advance := pending + move;
+      assert advance <= MAX_ADVANCE "record: movement left after a stall over the word's limit";
       record_pointer := record_pointer + advance;
       if advance > 0 then
         push_supply(EVENT, record_gap, advance);
@@ -229,14 +250,19 @@ ruleset deliver: boolean; step: 0..1 do
   var
     decide_stall: boolean;
     decide_match: boolean;
-    new_pointer: pointer_t;
     grant: boolean;
     due: boolean;
+    pin_stall: boolean;
     expected_pointer: pointer_t;
     expected_match: boolean;
   begin
     -- DOMAIN RUNS ON THE PINS OF THIS CYCLE
-    if pipe[3].enable & !pipe[3].stall then
+    if UNEQUAL_REGISTERS then
+      pin_stall := pipe[2].stall;
+    else
+      pin_stall := pipe[3].stall;
+    end;
+    if pipe[3].enable & !pin_stall then
       expected_pointer := seen_pointer;
       expected_match := false;
       if item_count > 0 then
@@ -250,6 +276,7 @@ ruleset deliver: boolean; step: 0..1 do
           item_count := item_count - 1;
         end;
       end;
+      assert seen_cycle < RECORD_CYCLES "order: a domain cycle beyond the recorded STOP";
       assert pipe[3].force = expected_pointer "order: forced pointer differs from the record";
       assert pipe[3].match = expected_match "order: match differs from the record";
       assert pipe[3].force <= live "data: forced pointer passed the live pointer";
@@ -277,7 +304,8 @@ ruleset deliver: boolean; step: 0..1 do
         case PRE:
           if ready(queue[0].advance) then
             forced := forced + queue[0].advance;
-            pop_queue(false);
+            decide_stall := !PRE_ON_DOMAIN_CYCLE;
+            pop_queue(PRE_ON_DOMAIN_CYCLE);
           end;
         case EVENT:
           if ready(queue[0].advance) then
@@ -294,6 +322,7 @@ ruleset deliver: boolean; step: 0..1 do
           undefine queue;
           queue_count := 0;
           undefine count;
+          undefine after_grant;
         endswitch;
       end;
     end;
@@ -303,7 +332,7 @@ ruleset deliver: boolean; step: 0..1 do
       count := count - 1;
     end;
     if phase = RUN & !isundefined(count) & COUNT_ON_PIN then
-      if pipe[3].enable & !pipe[3].stall & count > 0 then
+      if pipe[3].enable & !pin_stall & count > 0 then
         count := count - 1;
       end;
     end;
@@ -324,11 +353,16 @@ ruleset deliver: boolean; step: 0..1 do
     end;
 
     -- TAP REGISTER AND SOURCE
-    tap := live;
-    -- the writer fills at most the queue
-    if step = 1 & live < record_pointer & live + 1 <= seen_pointer + QUEUE_DEPTH
-       & !(FREEZE_LIVE & pipe[3].stall) then
-      live := live + 1;
+    -- The writer fills at most the queue and no further than it wrote in record.
+    if phase = ENDED then
+      undefine forced;
+      undefine tap;
+    else
+      tap := live;
+      if step = 1 & live < record_pointer & live + 1 <= seen_pointer + QUEUE_DEPTH
+         & !(FREEZE_LIVE & pipe[3].stall) then
+        live := live + 1;
+      end;
     end;
 
     -- SUPPLY INTO THE QUEUE, seen by the decision of the next edge
@@ -360,10 +394,11 @@ begin
 end;
 
 -- PROPERTIES
--- The cycle-0 check cannot tell a full queue from an empty one, so the model
--- keeps the queue below full until cycle 0 unless FULL_AT_CYCLE0.
-assume "tapped queue not full before cycle 0"
-  FULL_AT_CYCLE0 | phase != HOLD0 | live < seen_pointer + QUEUE_DEPTH;
+-- A live pointer that leads START by the whole queue cannot be told from one
+-- that lags it by the whole queue, so the model drops the states in which the
+-- domain waits for cycle 0 with such a lead, unless FULL_AT_CYCLE0.
+assume "no live pointer leads START by the queue depth before cycle 0"
+  FULL_AT_CYCLE0 | phase != HOLD0 | live < record_start + QUEUE_DEPTH;
 
 invariant "every recorded domain cycle ran before the end"
   (phase = ENDED & !pipe[1].enable & !pipe[2].enable & !pipe[3].enable)

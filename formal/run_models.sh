@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Check both protocol models, then check that each broken variant fails.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,12 +7,15 @@ threads=2
 limit=300
 mkdir -p "$work"
 
+if ! command -v rumur >/dev/null && [[ $(id -u) -eq 0 ]]; then
+  apt-get install -y -q rumur >/dev/null || { apt-get update -q >/dev/null && apt-get install -y -q rumur >/dev/null; }
+fi
 for tool in rumur cc timeout; do
   command -v "$tool" >/dev/null || { echo "FAIL: $tool not found (apt-get install rumur)"; exit 1; }
 done
 
 # check NAME MODEL DEADLOCK_MODE EXPECT [CONSTANT]
-# EXPECT is "pass" or the text that the verifier must print for a broken variant.
+# EXPECT is "pass", or for a broken variant the text that the verifier must print.
 failures=0
 check() {
   local name=$1 model=$2 mode=$3 expect=$4 constant=${5:-}
@@ -65,13 +67,18 @@ check messages masan_messages stuttering pass
 
 # BROKEN VARIANTS
 check scheduler_count_on_pin masan_scheduler stuck "order: forced pointer differs" COUNT_ON_PIN
+check scheduler_unequal_registers masan_scheduler stuck "order: forced pointer differs" UNEQUAL_REGISTERS
 check scheduler_pre_delta_zero masan_scheduler stuck "order: forced pointer differs" PRE_DELTA_ZERO
+check scheduler_pre_on_domain_cycle masan_scheduler stuck "order: forced pointer differs" PRE_ON_DOMAIN_CYCLE
 check scheduler_skip_readiness masan_scheduler stuck "data: forced pointer passed" SKIP_READINESS
 check scheduler_freeze_live masan_scheduler stuck "liveness property .* violated" FREEZE_LIVE
 check scheduler_full_at_cycle0 masan_scheduler stuck "liveness property .* violated" FULL_AT_CYCLE0
 check messages_shared_ring masan_messages stuttering "deadlock" SHARED_RING
 check messages_freeze_sync masan_messages stuttering "deadlock" FREEZE_SYNC
 check messages_full_at_cycle0 masan_messages stuttering "deadlock" FULL_AT_CYCLE0
+check messages_resting_lanes masan_messages stuttering "deadlock" RESTING_LANES
+check messages_force_late masan_messages stuttering "order: a replayed domain cycle differs" FORCE_LATE
+check messages_no_readiness masan_messages stuttering "data: read of an entry not yet written" NO_READINESS
 
 if [[ $failures -ne 0 ]]; then
   echo "MODELS FAIL: $failures check(s)"

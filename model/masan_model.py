@@ -1,8 +1,9 @@
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 # DOMAINS AND WORD FORMAT
 DOMAIN_NAMES = ("cpu", "noc", "mem")
 LANE_COUNT = (12, 12, 8)
+PERIOD_PS = (833.3, 1250.0, 1000.0)
 MAX_LANES = 12
 
 MARKER_TAG = 3
@@ -14,34 +15,48 @@ ERROR = 4
 PAD = 5
 CLOSING_KINDS = (STOP, OVERFLOW, ERROR)
 
+# ERROR payload bits
+ERROR_REGION_FULL = 1
+ERROR_AXI = 2
+ERROR_END_OF_DATA = 4
+
+# END_CAUSE codes of STATUS
 END_STOP = 0
 END_OVERFLOW = 1
 END_ERROR = 2
 END_DOUBLE = 3
+END_RESET = 4
+END_READ_ERROR = 5
 END_OF_DATA = 6
-END_OF_DATA_PAYLOAD = 4         # payload of the ERROR marker that the ring steering adds after the last burst
 END_CAUSE_OF_KIND = {STOP: END_STOP, OVERFLOW: END_OVERFLOW, ERROR: END_ERROR}
 
 POINTER_MODULUS = 32
+PASS_WINDOW = 16
 MAX_ADVANCE = 7
 PRE_THRESHOLD = 4
 QUIET_DELTA = 65535
+OVERFLOW_LIMIT = (1 << 30) - 1
 BURST_WORDS = 32
 OUTPUT_REGISTERS = 3
 FIRST_DOMAIN_CYCLE = 3          # clock cycle of domain cycle 0, counted from the start edge
 DEFAULT_READY_LAG = 5           # age in clock cycles of the tap that the readiness check sees
+END_FALL_CYCLES = 8             # cycles of a domain, counted from the break's arrival in mclk
+END_TAIL_CYCLES = 16            # ended cycles given after a break, enough for any domain
+END_ORDER_WINDOW_PS = 5000.0    # breaks closer than this may reach STATUS in either order
 
-# record stall codes of a clock cycle
+# source state of a clock cycle in record
 RUNNING = 0
 STALLED = 1
 STALLED_WITH_ROOM = 2           # the FIFO has more than WATERMARK free entries
+SOURCE_FULL = 3                 # drop mode: no free entry, the word of this cycle is discarded
+SOURCE_LOW = 4                  # drop mode: one to three free entries
 
 
 class ModelError(Exception):
     pass
 
 
-# GRAY CODE
+# GRAY CODE AND LANE BUSES
 def to_gray(value):
     return value ^ (value >> 1)
 
@@ -66,7 +81,7 @@ def unpack_lanes(bus, lanes, width=5):
 
 
 def passed(forced, live):
-    return 1 <= (forced - live) % POINTER_MODULUS <= 16
+    return 1 <= (forced - live) % POINTER_MODULUS <= PASS_WINDOW
 
 
 # SEC-DED (64,57)
@@ -146,6 +161,8 @@ def event_data(tag, delta, advances=(), pre=False, fault=False, quiet=False):
 
 
 def marker_data(kind, domain, delta=0, payload=0):
+    if not 0 <= delta <= QUIET_DELTA or payload >> 30:
+        raise ModelError(f"marker field out of range: delta {delta}, payload {payload:#x}")
     return MARKER_TAG | delta << 2 | kind << 18 | domain << 22 | payload << 24
 
 
@@ -159,7 +176,7 @@ def parse(data):
     delta = data >> 2 & 0xFFFF
     if tag == MARKER_TAG:
         return Word(tag, delta, kind=data >> 18 & 0xF, domain=data >> 22 & 3,
-                    payload=data >> 24 & ((1 << 30) - 1))
+                    payload=data >> 24 & OVERFLOW_LIMIT)
     advances = tuple(data >> (18 + 3 * lane) & 7 for lane in range(MAX_LANES))
     return Word(tag, delta, advances, pre=bool(data >> 54 & 1),
                 fault=bool(data >> 55 & 1), quiet=bool(data >> 56 & 1))
@@ -167,18 +184,18 @@ def parse(data):
 
 # STIMULUS
 def expand(runs):
-    for count, stall, pointers in runs:
+    for count, source, pointers in runs:
         for _ in range(count):
-            yield stall, pointers
+            yield source, pointers
 
 
 def compress(cycles):
     runs = []
-    for stall, pointers in cycles:
-        if runs and runs[-1][1] == stall and runs[-1][2] == pointers:
+    for source, pointers in cycles:
+        if runs and runs[-1][1] == source and runs[-1][2] == pointers:
             runs[-1][0] += 1
         else:
-            runs.append([1, stall, pointers])
+            runs.append([1, source, pointers])
     return [tuple(run) for run in runs]
 
 
@@ -187,10 +204,11 @@ def compress(cycles):
 class Recording:
     domain: int
     data: list                  # 57-bit data of every word in DRAM order, PAD included
-    domain_pointers: list       # live pointers of each domain cycle up to the STOP cycle
+    domain_pointers: list       # live pointers of each domain cycle before the closing marker's cycle
     event_cycles: list          # domain cycle of each event word
-    stop_cycle: int
-    stop_clock: int             # clock cycle (from the start edge) of the STOP domain cycle
+    close_kind: int             # STOP or OVERFLOW
+    close_cycle: int            # domain cycle on which the closing marker stands
+    close_clock: int            # clock cycle (from the start edge) in which the record closed
     fault: bool = False
 
     @property
@@ -198,17 +216,19 @@ class Recording:
         return [encode(value) for value in self.data]
 
 
-def record(domain, runs, stop_cycle):
+def record(domain, runs, stop_cycle, drop=False):
     """Words that one domain writes into its DRAM region.
 
-    runs holds (count, stall, pointers) from the clock cycle that begins at the
-    start edge: pointers are the binary live pointers that the domain's logic
-    uses in those clock cycles, stall one of RUNNING, STALLED and
-    STALLED_WITH_ROOM for the domain's stall output in them (pre-advance words
-    are written only in stalled cycles with room). The stop request is seen on
+    runs holds (count, source, pointers) from the clock cycle that begins at
+    the start edge. pointers are the binary live pointers that the domain's
+    logic uses in those clock cycles. source is the state of the domain's
+    record FIFO (skid buffer for mem) in them: RUNNING, STALLED or
+    STALLED_WITH_ROOM for the stall output in stall mode, RUNNING,
+    SOURCE_LOW or SOURCE_FULL in drop mode. The stop request is seen on
     domain cycle stop_cycle.
     """
     lanes = LANE_COUNT[domain]
+    allowed = (RUNNING, SOURCE_LOW, SOURCE_FULL) if drop else (RUNNING, STALLED, STALLED_WITH_ROOM)
     if stop_cycle < 1:
         raise ModelError("stop must be seen after cycle 0")
     data = []
@@ -218,9 +238,62 @@ def record(domain, runs, stop_cycle):
     next_cycle = 0
     last_position = 0
     fault_seen = False
+    room = False
+    drop_first = None
+    drop_delta = 0
+    dropped_cycles = 0
 
-    def advances_from(live):
-        nonlocal fault_seen
+    def close(kind, cycle, clock, delta, payload=0):
+        data.append(marker_data(kind, domain, delta, payload))
+        data.extend([marker_data(PAD, domain)] * (-len(data) % BURST_WORDS))
+        return Recording(domain, data, domain_pointers[:cycle], event_cycles, kind, cycle, clock,
+                         fault_seen)
+
+    for clock, (source, live) in enumerate(expand(runs)):
+        if len(live) != lanes:
+            raise ModelError(f"clock {clock}: {len(live)} pointers for {lanes} lanes")
+        if source not in allowed:
+            raise ModelError(f"clock {clock}: source state {source} in {'drop' if drop else 'stall'} mode")
+        if clock < FIRST_DOMAIN_CYCLE:
+            if source != RUNNING:
+                raise ModelError(f"clock {clock}: source state {source} before cycle 0")
+            continue
+
+        # stalled cycle
+        if source in (STALLED, STALLED_WITH_ROOM):
+            if next_cycle == 0:
+                raise ModelError(f"clock {clock}: record stall before cycle 0")
+            pending = [(live[lane] - reference[lane]) % POINTER_MODULUS for lane in range(lanes)]
+            if max(pending) > 16:
+                raise ModelError(f"clock {clock}: pending movement over 16")
+            room |= source == STALLED_WITH_ROOM
+            if room and max(pending) >= PRE_THRESHOLD:
+                advances = [min(step, MAX_ADVANCE) for step in pending]
+                data.append(event_data(domain, next_cycle - last_position, advances, pre=True))
+                last_position = next_cycle
+                reference = tuple((reference[lane] + advances[lane]) % POINTER_MODULUS
+                                  for lane in range(lanes))
+            continue
+
+        # domain cycle
+        cycle = next_cycle
+        next_cycle += 1
+        room = False
+        domain_pointers.append(tuple(live))
+        if cycle == 0:
+            low, high = start_payloads(live)
+            data.append(marker_data(START_LO, domain, 0, low))
+            data.append(marker_data(START_HI, domain, 0, high))
+            reference = tuple(live)
+            continue
+
+        # drop mode: discarded cycles are counted until four entries are free
+        if drop_first is not None:
+            if source == RUNNING:
+                return close(OVERFLOW, drop_first, clock, drop_delta, min(dropped_cycles, OVERFLOW_LIMIT))
+            dropped_cycles += 1
+            continue
+
         advances = []
         fault = False
         for lane in range(lanes):
@@ -229,58 +302,27 @@ def record(domain, runs, stop_cycle):
                 step = MAX_ADVANCE
                 fault = True
             advances.append(step)
-        fault_seen |= fault
-        return advances, fault
-
-    for clock, (stall, live) in enumerate(expand(runs)):
-        if len(live) != lanes:
-            raise ModelError(f"clock {clock}: {len(live)} pointers for {lanes} lanes")
-        if clock < FIRST_DOMAIN_CYCLE:
-            if stall:
-                raise ModelError(f"clock {clock}: stall before cycle 0")
+        stopping = cycle == stop_cycle
+        moving = any(advances)
+        quiet = not moving and cycle - last_position == QUIET_DELTA
+        if source == SOURCE_FULL and (stopping or moving or quiet):
+            drop_first = cycle
+            drop_delta = cycle - last_position
+            dropped_cycles = 1
             continue
-
-        if stall:
-            if next_cycle == 0:
-                raise ModelError(f"clock {clock}: record stall before cycle 0")
-            pending = [(live[lane] - reference[lane]) % POINTER_MODULUS for lane in range(lanes)]
-            if max(pending) > 16:
-                raise ModelError(f"clock {clock}: pending movement over 16")
-            if stall == STALLED_WITH_ROOM and max(pending) >= PRE_THRESHOLD:
-                advances = [min(step, MAX_ADVANCE) for step in pending]
-                data.append(event_data(domain, next_cycle - last_position, advances, pre=True))
-                last_position = next_cycle
-                reference = tuple((reference[lane] + advances[lane]) % POINTER_MODULUS
-                                  for lane in range(lanes))
-            continue
-
-        cycle = next_cycle
-        next_cycle += 1
-        if cycle == 0:
-            low, high = start_payloads(live)
-            data.append(marker_data(START_LO, domain, 0, low))
-            data.append(marker_data(START_HI, domain, 0, high))
-            reference = tuple(live)
-            domain_pointers.append(tuple(live))
-            continue
-        if cycle == stop_cycle:
-            data.append(marker_data(STOP, domain, cycle - last_position))
-            data.extend([marker_data(PAD, domain)] * (-len(data) % BURST_WORDS))
-            return Recording(domain, data, domain_pointers, event_cycles, stop_cycle, clock,
-                             fault_seen)
-
-        domain_pointers.append(tuple(live))
-        advances, fault = advances_from(live)
-        if any(advances):
+        if stopping:
+            return close(STOP, cycle, clock, cycle - last_position)
+        if moving:
             data.append(event_data(domain, cycle - last_position, advances, fault=fault))
+            fault_seen |= fault
             event_cycles.append(cycle)
             last_position = cycle
             reference = tuple(live)
-        elif cycle - last_position == QUIET_DELTA:
+        elif quiet:
             data.append(event_data(domain, QUIET_DELTA, quiet=True))
             last_position = cycle
 
-    raise ModelError("stimulus ended before the stop cycle")
+    raise ModelError("stimulus ended before the record closed")
 
 
 # REPLAY
@@ -292,6 +334,10 @@ class Pins:
     force_ptr: tuple            # binary forced pointers, None where the value is not defined
     domain_cycle: int = -1      # domain cycle of this clock cycle, -1 when stalled or not running
     ended: bool = False         # replay has ended on or before this clock cycle
+
+
+ENDED_PINS = Pins(False, False, False, None, ended=True)
+IDLE_PINS = Pins(False, False, False, None)
 
 
 @dataclass
@@ -309,17 +355,18 @@ class Replay:
         return [(pin.force_ptr, pin.match) for pin in self.pins if pin.domain_cycle >= 0]
 
 
-def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, tail=8,
+def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, tail=END_TAIL_CYCLES,
            overrun=4096):
     """Pins of one domain in replay, one entry per clock cycle from the start edge.
 
     words are the 64-bit words of the domain's region as stored. live_runs
-    holds (count, stall, pointers) like record's runs (stall is ignored): the
-    binary live pointers tapped in each clock cycle. The first entry also holds
-    before the start edge, and the last one holds for up to overrun clock
-    cycles after the stream while replay has not ended. After the last word
-    the ring steering adds an end-of-data ERROR marker with delta 1. The decision for clock cycle k sees the tap of clock
-    cycle k - ready_lag, and ready_lag None leaves readiness out. arrival, if
+    holds (count, source, pointers) like the runs of record (source is
+    ignored): the binary live pointers tapped in each clock cycle. The first
+    entry also holds before the start edge, and the last one holds for up to
+    overrun clock cycles after the stream while replay has not ended. After
+    the last word the ring steering adds an end-of-data ERROR marker with
+    delta 1. The decision for clock cycle k sees the tap of clock cycle
+    k - ready_lag, and ready_lag None leaves readiness out. arrival, if
     given, is the first clock cycle whose decision may use each word after
     START_HI.
     """
@@ -330,7 +377,7 @@ def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, 
     parsed = [parse(item.data) for item in decoded]
     if len(parsed) < 2 or any(item.status == "double" for item in decoded[:2]):
         raise ModelError("record does not begin with readable START words")
-    if (parsed[0].kind, parsed[1].kind) != (START_LO, START_HI) or not parsed[0].is_marker:
+    if not parsed[0].is_marker or (parsed[0].kind, parsed[1].kind) != (START_LO, START_HI):
         raise ModelError("record does not begin with START_LO and START_HI")
     start = unpack_lanes(parsed[0].payload, 6) + unpack_lanes(parsed[1].payload, 6)
     forced = list(start[:lanes])
@@ -353,23 +400,26 @@ def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, 
     last_position = 0
     for clock in range(len(live_cycles) + overrun):
         if clock < FIRST_DOMAIN_CYCLE:
-            result.pins.append(Pins(False, False, False, None))
+            result.pins.append(IDLE_PINS)
             continue
         if result.end_clock >= 0:
             if clock >= result.end_clock + tail:
                 break
-            result.pins.append(Pins(False, False, False, None, ended=True))
+            result.pins.append(ENDED_PINS)
             continue
 
         live = live_at(clock - (ready_lag or 0))
         stall = True
         match = False
-        cycle_here = -1
 
         if next_cycle == 0:
-            if ready_lag is None or not any(passed(forced[lane], live[lane])
-                                            for lane in range(lanes)):
+            # force_en rises with cycle 0, so the cycles held before it force nothing
+            if ready_lag is None or not any(passed(forced[lane], live[lane]) for lane in range(lanes)):
                 stall = False
+            else:
+                result.stalled += 1
+                result.pins.append(Pins(True, False, False, None))
+                continue
         elif queue_index >= len(parsed):
             if last_position + 1 == next_cycle:
                 result.end_clock, result.end_cause = clock, END_OF_DATA
@@ -380,6 +430,7 @@ def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, 
             word = parsed[queue_index]
             due = last_position + word.delta
             if item.status == "double":
+                # the word's delta cannot be trusted, so replay ends once it is the next word
                 result.end_clock, result.end_cause = clock, END_DOUBLE
             elif due < next_cycle:
                 raise ModelError(f"word {queue_index} is due on cycle {due}, already passed")
@@ -389,7 +440,7 @@ def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, 
                 if word.kind not in CLOSING_KINDS:
                     raise ModelError(f"word {queue_index}: marker kind {word.kind} inside a record")
                 result.end_clock, result.end_cause = clock, END_CAUSE_OF_KIND[word.kind]
-                if word.kind == ERROR and word.payload & END_OF_DATA_PAYLOAD:
+                if word.kind == ERROR and word.payload & ERROR_END_OF_DATA:
                     result.end_cause = END_OF_DATA
             elif word.tag != domain:
                 raise ModelError(f"word {queue_index}: tag {word.tag} in domain {domain}")
@@ -408,13 +459,65 @@ def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, 
                     match = True
 
         if result.end_clock == clock:
-            result.pins.append(Pins(False, False, False, None, ended=True))
+            result.pins.append(ENDED_PINS)
             continue
-        if not stall:
+        cycle_here = -1
+        if stall:
+            result.stalled += 1
+        else:
             cycle_here = next_cycle
             next_cycle += 1
-        else:
-            result.stalled += 1
         result.pins.append(Pins(stall, match, True, tuple(forced), cycle_here))
 
     return result
+
+
+# END OF REPLAY IN ALL DOMAINS
+@dataclass
+class ReplayEnd:
+    time: float                 # ps from the common time origin
+    domain: int                 # END_DOMAIN of the first break
+    cause: int                  # END_CAUSE of the first break
+    candidates: list            # (domain, cause) pairs that STATUS may hold
+
+
+def replay_all(replays, start_times, breaks=(), periods=PERIOD_PS, window=END_ORDER_WINDOW_PS):
+    """First break of a replay and each domain's pins cut at it.
+
+    replays holds a Replay for each domain, or None for a domain that never
+    starts. start_times gives the time in ps of each domain's start edge.
+    breaks lists (time, domain, cause) events from outside the schedulers: a
+    reset of one domain alone (END_RESET) or an error response on R
+    (END_READ_ERROR, domain of axi_rid). Pins of every domain are exact up to
+    the first break. From the first clock cycle of a domain that begins at or
+    after it, the domain's pins are marked ended for END_TAIL_CYCLES cycles.
+    They must fall within END_FALL_CYCLES cycles of the domain after the break
+    reaches mclk, which takes at most one cycle of the breaking domain and
+    three mclk cycles (4.25 ns from noc), so at most 14 cycles of any domain.
+    """
+    events = list(breaks)
+    for domain, result in enumerate(replays):
+        if result is not None and result.end_clock >= 0:
+            events.append((start_times[domain] + result.end_clock * periods[domain], domain,
+                           result.end_cause))
+    if not events:
+        raise ModelError("replay never ends")
+    events.sort(key=lambda event: (event[0], event[1]))
+    first_time, first_domain, first_cause = events[0]
+    end = ReplayEnd(first_time, first_domain, first_cause,
+                    [(domain, cause) for time, domain, cause in events if time - first_time < window])
+
+    cut = []
+    for domain, result in enumerate(replays):
+        if result is None:
+            cut.append(None)
+            continue
+        clock = 0
+        while start_times[domain] + clock * periods[domain] < first_time:
+            clock += 1
+        if result.end_clock >= 0 and result.end_clock <= clock:
+            cut.append(result)
+            continue
+        pins = result.pins[:clock] + [ENDED_PINS] * END_TAIL_CYCLES
+        cut.append(replace(result, pins=pins, end_clock=clock, end_cause=first_cause))
+    return end, cut
