@@ -5,6 +5,7 @@ module masan_assembler #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [5*LANES-1:0] tap_ptr,
   input  logic               start,
   input  logic               rec_arm,
@@ -15,6 +16,7 @@ module masan_assembler #(
   input  logic [6:0]         watermark,
   input  logic [6:0]         free_entries,
   input  logic               stall_pin,
+  input  logic               count_clear,        // the registers were reset alone
   output logic               push,
   output logic [63:0]        push_word,
   output logic               rec_stall,
@@ -261,9 +263,7 @@ module masan_assembler #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       obs_valid <= 1'b0;
-      obs_word <= '0;
       obs_hi <= 1'b0;
-      obs_hi_payload <= '0;
       obs_stop <= 1'b0;
       obs_stop_after <= 1'b0;
       obs_domain_cycle <= 1'b0;
@@ -273,10 +273,14 @@ module masan_assembler #(
       obs_stop <= word_stop;
       obs_stop_after <= word_stop_after;
       obs_domain_cycle <= domain_cycle;
-      obs_word <= word_data;
-      if (word_hi) begin
-        obs_hi_payload <= start_hi_payload;
-      end
+    end
+  end
+
+  // The word and the START_HI payload are read only beside their valid bits
+  always_ff @(posedge clk) begin
+    obs_word <= word_data;
+    if (word_hi) begin
+      obs_hi_payload <= start_hi_payload;
     end
   end
 
@@ -328,25 +332,47 @@ module masan_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
+  // Queue entries have no reset and load through clock gates, because the
+  // count tells which of them hold words
+  logic head_load;
+  logic tail_load;
+  logic head_clk;
+  logic tail_clk;
+
+  assign head_load = ((queue_kept == 2'd0) && (first_write || late_write)) || queue_pop;
+  assign tail_load = second_write || ((queue_kept == 2'd1) && (first_write || late_write));
+
+  masan_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  masan_clock_gate u_tail_gate (
+    .clk     (clk),
+    .enable  (tail_load),
+    .scan_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (queue_kept == 2'd0 && first_write) begin
+      queue_head <= obs_word;
+    end else if (queue_kept == 2'd0 && late_write) begin
+      queue_head <= late_word;
     end else begin
-      if (queue_kept == 2'd0 && first_write) begin
-        queue_head <= obs_word;
-      end else if (queue_kept == 2'd0 && late_write) begin
-        queue_head <= late_word;
-      end else if (queue_pop) begin
-        queue_head <= queue_tail;
-      end
-      if (second_write) begin
-        queue_tail <= second_word;
-      end else if (queue_kept == 2'd1 && first_write) begin
-        queue_tail <= obs_word;
-      end else if (queue_kept == 2'd1 && late_write) begin
-        queue_tail <= late_word;
-      end
+      queue_head <= queue_tail;
+    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    if (second_write) begin
+      queue_tail <= second_word;
+    end else if (first_write) begin
+      queue_tail <= obs_word;
+    end else begin
+      queue_tail <= late_word;
     end
   end
 
@@ -358,19 +384,28 @@ module masan_assembler #(
   assign head_is_event = (queue_head[1:0] != TAG_MARKER) && !queue_head[54] && !queue_head[56];
 
   logic push_is_event;
+  logic push_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || kill) begin
       push <= 1'b0;
-      push_word <= '0;
       push_is_event <= 1'b0;
     end else begin
       push <= queue_pop;
       push_is_event <= queue_pop && head_is_event;
-      if (queue_pop) begin
-        push_word <= head_encoded;
-      end
     end
+  end
+
+  // The pushed word is read by the FIFO or skid buffer only with push
+  masan_clock_gate u_push_gate (
+    .clk     (clk),
+    .enable  (queue_pop),
+    .scan_en (scan_en),
+    .gclk    (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    push_word <= head_encoded;
   end
 
   // CLOSING AND DROP
@@ -451,8 +486,6 @@ module masan_assembler #(
     if (!rst_n || arm_rise) begin
       lane_fault <= 1'b0;
       overflow <= 1'b0;
-      event_count <= '0;
-      stall_count <= '0;
     end else begin
       if (word_event && any_saturated) begin
         lane_fault <= 1'b1;
@@ -460,11 +493,44 @@ module masan_assembler #(
       if (first_drop) begin
         overflow <= 1'b1;
       end
-      if (push_is_event) begin
-        event_count <= event_count + 32'd1;
+    end
+  end
+
+  // EVENT AND STALL COUNTS
+  // Each count is two 16-bit halves. The upper half steps on the wrap of the lower one, which a registered
+  // all-ones flag announces a step ahead, so no carry runs through all 32 bits in one cycle.
+  logic count_reset;
+  logic event_step;
+  logic event_low_full;
+  logic stall_step;
+  logic stall_low_full;
+
+  assign count_reset = !rst_n || arm_rise || count_clear;
+  assign event_step = push_is_event;
+  assign stall_step = stalled_cycle && recording;
+
+  always_ff @(posedge clk) begin
+    if (count_reset) begin
+      event_count <= '0;
+      event_low_full <= 1'b0;
+    end else if (event_step) begin
+      event_count[15:0] <= event_count[15:0] + 16'd1;
+      event_low_full <= (event_count[15:0] == 16'hFFFE);
+      if (event_low_full) begin
+        event_count[31:16] <= event_count[31:16] + 16'd1;
       end
-      if (stalled_cycle && recording) begin
-        stall_count <= stall_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_reset) begin
+      stall_count <= '0;
+      stall_low_full <= 1'b0;
+    end else if (stall_step) begin
+      stall_count[15:0] <= stall_count[15:0] + 16'd1;
+      stall_low_full <= (stall_count[15:0] == 16'hFFFE);
+      if (stall_low_full) begin
+        stall_count[31:16] <= stall_count[31:16] + 16'd1;
       end
     end
   end

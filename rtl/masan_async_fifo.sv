@@ -1,5 +1,7 @@
 // Two-clock 64-word FIFO on the register-file macro, with Gray pointers and a flush handshake.
 module masan_async_fifo (
+  input  logic        scan_en,
+
   // WRITE SIDE
   input  logic        wclk,
   input  logic        wrst_n,
@@ -159,7 +161,7 @@ module masan_async_fifo (
   logic [1:0]  buffer_count;
   logic        buffer_head;
   logic        buffer_tail;
-  logic [63:0] buffer_word [2];
+  logic [1:0][63:0] buffer_word;
   logic        pop;
   logic [1:0]  occupancy;
 
@@ -213,13 +215,24 @@ module masan_async_fifo (
     end
   end
 
-  always_ff @(posedge rclk) begin
-    if (!rrst_n) begin
-      buffer_word[0] <= '0;
-      buffer_word[1] <= '0;
-    end else if (read_pending) begin
-      buffer_word[buffer_tail] <= sram_rdata;
+  // Output entries have no reset and load through clock gates, because
+  // the count tells which of them hold words
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    masan_clock_gate u_entry_gate (
+      .clk     (rclk),
+      .enable  (read_pending && (buffer_tail == 1'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= sram_rdata;
     end
+
+    assign buffer_word[i] = entry;
   end
 
 endmodule

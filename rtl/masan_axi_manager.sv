@@ -2,6 +2,7 @@
 module masan_axi_manager (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 replay,             // ring mode
   input  logic                 arm,                // one cycle at an arm
   input  logic                 fill_enable,        // replay armed and not ended
@@ -102,6 +103,7 @@ module masan_axi_manager (
   masan_axi_queue #(.WIDTH(34), .DEPTH(2)) u_aw_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (aw_in_valid),
     .in_data   (aw_in_data),
     .in_ready  (aw_in_ready),
@@ -111,11 +113,12 @@ module masan_axi_manager (
     .count     (aw_count)
   );
 
-  // W holds four beats so that a ring read can be issued every cycle
-  // against its two cycles of read latency.
-  masan_axi_queue #(.WIDTH(129), .DEPTH(4)) u_w_slice (
+  // W holds five beats so that a ring read can be issued every cycle
+  // against its three cycles of read latency.
+  masan_axi_queue #(.WIDTH(129), .DEPTH(5)) u_w_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (w_in_valid),
     .in_data   (w_in_data),
     .in_ready  (w_in_ready),
@@ -128,6 +131,7 @@ module masan_axi_manager (
   masan_axi_queue #(.WIDTH(6), .DEPTH(2)) u_b_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (axi_bvalid),
     .in_data   ({axi_bid, axi_bresp}),
     .in_ready  (axi_bready),
@@ -140,6 +144,7 @@ module masan_axi_manager (
   masan_axi_queue #(.WIDTH(34), .DEPTH(2)) u_ar_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (ar_in_valid),
     .in_data   (ar_in_data),
     .in_ready  (ar_in_ready),
@@ -152,6 +157,7 @@ module masan_axi_manager (
   masan_axi_queue #(.WIDTH(135), .DEPTH(2)) u_r_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (axi_rvalid),
     .in_data   ({axi_rid, axi_rresp, axi_rlast, axi_rdata}),
     .in_ready  (axi_rready),
@@ -166,6 +172,19 @@ module masan_axi_manager (
   assign axi_araddr[7:0] = 8'd0;
   assign axi_awid[3:2] = 2'd0;
   assign axi_arid[3:2] = 2'd0;
+
+  // MODE
+  // The ring mode changes only at an arm. A copy is kept here, near the
+  // burst choice, and no burst starts in the arm cycle while it catches up.
+  logic replay_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_q <= 1'b0;
+    end else begin
+      replay_q <= replay;
+    end
+  end
 
   // SPILL CHOICE
   // A new burst starts only once the previous AW has left, so W beats lead
@@ -186,7 +205,7 @@ module masan_axi_manager (
     for (int step = 1; step <= 3; step++) begin
       logic [1:0] d;
       d = 2'((int'(last_spill) + step) % 3);
-      if (!spill_start && !replay && !spill_active && (aw_count == 3'd0) && aw_in_ready
+      if (!spill_start && !replay_q && !arm && !spill_active && (aw_count == 3'd0) && aw_in_ready
           && (segment_count[d] >= 10'd16) && (write_outstanding[d] != 4'd15)) begin
         spill_start = 1'b1;
         spill_start_domain = d;
@@ -198,10 +217,10 @@ module masan_axi_manager (
   assign aw_in_data = {spill_start_domain, spill_address[spill_start_domain]};
 
   // SPILL READS
-  logic [1:0] read_age;                  // reads issued one and two cycles ago
-  assign spill_inflight = {1'b0, read_age[0]} + {1'b0, read_age[1]};
+  logic [2:0] read_age;                  // reads issued one to three cycles ago
+  assign spill_inflight = {1'b0, read_age[0]} + {1'b0, read_age[1]} + {1'b0, read_age[2]};
   assign spill_read = spill_active
-                   && (({1'b0, w_count} + {2'd0, spill_inflight}) < 4'd4);
+                   && (({1'b0, w_count} + {2'd0, spill_inflight}) < 4'd5);
   assign spill_domain = spill_active_domain;
 
   always_ff @(posedge clk) begin
@@ -212,7 +231,7 @@ module masan_axi_manager (
       last_spill <= 2'd2;
       read_age <= '0;
     end else begin
-      read_age <= {read_age[0], spill_read};
+      read_age <= {read_age[1:0], spill_read};
       if (spill_start) begin
         spill_active <= 1'b1;
         spill_active_domain <= spill_start_domain;
@@ -301,7 +320,7 @@ module masan_axi_manager (
     for (int step = 1; step <= 3; step++) begin
       logic [1:0] d;
       d = 2'((int'(last_fill) + step) % 3);
-      if (!fill_start && replay && fill_enable && ar_in_ready && (ar_count == 3'd0)
+      if (!fill_start && replay_q && !arm && fill_enable && ar_in_ready && (ar_count == 3'd0)
           && (fill_issued[d] != recorded_len[d])
           && (({1'b0, segment_count[d]} + {1'b0, fill_reserved[d]} + 11'd16) <= {1'b0, segment_pairs[d]})
           && (read_outstanding != 6'd63)) begin
@@ -362,9 +381,14 @@ module masan_axi_manager (
     end
   end
 
+  // A landed beat leaves the reservation a cycle after it is written into
+  // the segment, which keeps the R handshake out of the reservation adder.
+  // The sum of count and reservation is one too high for that cycle, which
+  // can only hold a burst back.
   for (genvar d = 0; d < 3; d++) begin : g_fill
     logic issued;
     logic landed;
+    logic landed_q;
     assign issued = fill_start && (fill_start_domain == 2'(d));
     assign landed = r_accept && r_known && (r_id[1:0] == 2'(d));
 
@@ -373,16 +397,19 @@ module masan_axi_manager (
         fill_address[d] <= '0;
         fill_issued[d] <= '0;
         fill_reserved[d] <= '0;
+        landed_q <= 1'b0;
       end else if (arm) begin
         fill_address[d] <= region_base[d];
         fill_issued[d] <= '0;
         fill_reserved[d] <= '0;
+        landed_q <= 1'b0;
       end else begin
+        landed_q <= landed;
         if (issued) begin
           fill_address[d] <= fill_address[d] + 32'd1;
           fill_issued[d] <= fill_issued[d] + 20'd1;
         end
-        fill_reserved[d] <= fill_reserved[d] + (issued ? 10'd16 : 10'd0) - {9'd0, landed};
+        fill_reserved[d] <= fill_reserved[d] + (issued ? 10'd16 : 10'd0) - {9'd0, landed_q};
       end
     end
   end

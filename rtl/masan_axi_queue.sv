@@ -5,6 +5,7 @@ module masan_axi_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,   // registered
@@ -17,50 +18,91 @@ module masan_axi_queue #(
   localparam int STORE = DEPTH - 1;
   localparam int INDEX = (STORE > 1) ? $clog2(STORE) : 1;
 
-  logic [WIDTH-1:0] store [STORE];
-  logic [2:0]       store_count;
-  logic             push;
-  logic             load_head;
-  logic [2:0]       count_next;
+  typedef logic [INDEX-1:0] index_t;
+
+  logic [2:0] store_count;
+  index_t     store_head;
+  index_t     store_tail;
+  logic       push;
+  logic       load_head;
+  logic       from_store;
+  logic       to_store;
+  logic [2:0] count_next;
 
   assign push = in_valid && in_ready;
   assign load_head = !out_valid || out_ready;
+  assign from_store = load_head && (store_count != 3'd0);
+  assign to_store = push && (from_store || !load_head);
   assign count = store_count + {2'd0, out_valid};
   assign count_next = count + {2'd0, push} - {2'd0, out_valid && out_ready};
 
+  // The store is a ring whose next free entry follows the oldest one, so
+  // an entry read out can be written again in the same cycle
+  function automatic index_t next_index(input index_t index);
+    return (32'(index) == STORE - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  always_comb begin
+    store_tail = store_head;
+    for (int step = 1; step < STORE; step++) begin
+      if (32'(store_count) == step) begin
+        store_tail = index_t'((32'(store_head) + step) % STORE);
+      end
+    end
+  end
+
+  // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
       store_count <= '0;
+      store_head <= '0;
       in_ready <= 1'b0;
-      for (int i = 0; i < STORE; i++) begin
-        store[i] <= '0;
-      end
     end else begin
       in_ready <= (count_next < 3'(DEPTH));
-
-      if (load_head && (store_count != 3'd0)) begin
-        out_valid <= 1'b1;
-        out_data <= store[0];
-        for (int i = 0; i < STORE - 1; i++) begin
-          store[i] <= store[i+1];
-        end
-        if (push) begin
-          store[INDEX'(store_count - 3'd1)] <= in_data;
-        end else begin
-          store_count <= store_count - 3'd1;
-        end
-      end else if (load_head) begin
-        out_valid <= push;
-        if (push) begin
-          out_data <= in_data;
-        end
-      end else if (push) begin
-        store[INDEX'(store_count)] <= in_data;
-        store_count <= store_count + 3'd1;
+      if (load_head) begin
+        out_valid <= from_store || push;
       end
+      if (from_store) begin
+        store_head <= next_index(store_head);
+      end
+      store_count <= store_count + {2'd0, to_store} - {2'd0, from_store};
     end
+  end
+
+  // PAYLOAD
+  // Entries and the head have no reset, because out_valid and the count
+  // tell which of them hold data
+  logic [STORE-1:0][WIDTH-1:0] store;
+  logic                        head_clk;
+
+  for (genvar i = 0; i < STORE; i++) begin : g_store
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    masan_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (to_store && (store_tail == index_t'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= in_data;
+    end
+
+    assign store[i] = entry;
+  end
+
+  masan_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (from_store || (load_head && push)),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data <= from_store ? store[store_head] : in_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module masan_domain_link (
   // MCLK SIDE
   input  logic        mclk,
   input  logic        mrst_n,
+  input  logic        arm_m,               // one cycle at an arm
   input  logic [13:0] config_m,            // registered levels
   output logic [10:0] status_m,
   output logic        domain_reset_m,      // the domain is in reset
@@ -13,6 +14,7 @@ module masan_domain_link (
   input  logic        dclk,
   input  logic        drst_n,
   output logic [13:0] config_d,
+  output logic        count_clear,         // mclk is or was just in reset, so the counts restart
   input  logic [10:0] status_d,
   input  logic        count_replay,        // count the scheduler, not the assembler
   input  logic [31:0] asm_events,
@@ -32,26 +34,81 @@ module masan_domain_link (
   );
 
   // STATUS LEVELS
+  // Running (bit 0) and replaying (bit 4) are decoded in the domain and
+  // are registered here. The other bits already leave domain flops and
+  // cross as they are, which brings an end request to mclk a cycle sooner.
   logic [10:0] status_q;
+  logic [10:0] status_sync;
+  logic        running_q;
+  logic        replaying_q;
   logic        domain_up;
   logic        domain_up_m;
 
   always_ff @(posedge dclk) begin
     if (!drst_n) begin
-      status_q <= '0;
+      running_q <= 1'b0;
+      replaying_q <= 1'b0;
       domain_up <= 1'b0;
     end else begin
-      status_q <= status_d;
+      running_q <= status_d[0];
+      replaying_q <= status_d[4];
       domain_up <= 1'b1;
     end
   end
+
+  assign status_q = {status_d[10:5], replaying_q, status_d[3:1], running_q};
 
   masan_sync #(.WIDTH(11)) u_status_sync (
     .clk   (mclk),
     .rst_n (mrst_n),
     .d     (status_q),
-    .q     (status_m)
+    .q     (status_sync)
   );
+
+  // ARM ECHO
+  // The domain returns its arm level a cycle after it has cleared its
+  // status for the new run. From an arm until that echo rises, mclk reads
+  // the status as zero, so no level left from the last run counts in this
+  // one. The status bits change a domain cycle ahead of the echo, so they
+  // have crossed by the cycle after the echo is seen.
+  logic armed_d;
+  logic echo;
+  logic echo_m;
+  logic echo_m_q;
+  logic live;
+
+  always_ff @(posedge dclk) begin
+    if (!drst_n) begin
+      armed_d <= 1'b0;
+      echo <= 1'b0;
+    end else begin
+      armed_d <= config_d[0] || config_d[1];
+      echo <= armed_d;
+    end
+  end
+
+  masan_sync u_echo_sync (
+    .clk   (mclk),
+    .rst_n (mrst_n),
+    .d     (echo),
+    .q     (echo_m)
+  );
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      echo_m_q <= 1'b0;
+      live <= 1'b0;
+    end else begin
+      echo_m_q <= echo_m;
+      if (arm_m) begin
+        live <= 1'b0;
+      end else if (echo_m && !echo_m_q) begin
+        live <= 1'b1;
+      end
+    end
+  end
+
+  assign status_m = status_sync & {11{live && !arm_m}};
 
   masan_sync u_up_sync (
     .clk   (mclk),
@@ -61,6 +118,29 @@ module masan_domain_link (
   );
 
   assign domain_reset_m = !domain_up_m;
+
+  // MCLK RESET
+  // A reset of mclk alone clears the domain's counts and snapshot, so that
+  // EVENTS and STALLS read their reset value afterwards
+  logic mclk_up;
+  logic mclk_up_d;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      mclk_up <= 1'b0;
+    end else begin
+      mclk_up <= 1'b1;
+    end
+  end
+
+  masan_sync u_mclk_up_sync (
+    .clk   (dclk),
+    .rst_n (drst_n),
+    .d     (mclk_up),
+    .q     (mclk_up_d)
+  );
+
+  assign count_clear = !mclk_up_d;
 
   // COUNTER SNAPSHOTS
   // The domain loads a new snapshot only after mclk has taken the last one,
@@ -78,13 +158,21 @@ module masan_domain_link (
     .q     (taken_toggle_d)
   );
 
+  // While the counts are cleared the snapshot is held at zero, whatever the
+  // toggles say, because mclk is in reset or about to take the next one
   always_ff @(posedge dclk) begin
     if (!drst_n) begin
       snapshot <= '0;
       snapshot_toggle <= 1'b0;
-    end else if (taken_toggle_d == snapshot_toggle) begin
-      snapshot <= count_replay ? {sched_stalls, sched_events} : {asm_stalls, asm_events};
-      snapshot_toggle <= !snapshot_toggle;
+    end else begin
+      if (count_clear) begin
+        snapshot <= '0;
+      end else if (taken_toggle_d == snapshot_toggle) begin
+        snapshot <= count_replay ? {sched_stalls, sched_events} : {asm_stalls, asm_events};
+      end
+      if (taken_toggle_d == snapshot_toggle) begin
+        snapshot_toggle <= !snapshot_toggle;
+      end
     end
   end
 

@@ -48,20 +48,22 @@ module masan_merge (
   localparam logic [3:0] KIND_PAD      = 4'd5;
 
   // MEM SKID BUFFER
+  // Entries have no reset and load through their own clock gate, because
+  // an entry is always written before the head reaches it.
   localparam int SKID = 24;
 
-  logic [63:0] skid_word [SKID];
-  logic [4:0]  skid_head;
-  logic [4:0]  skid_tail;
-  logic [4:0]  skid_count;
-  logic        mem_valid;
-  logic [63:0] mem_word;
-  logic        mem_ready;
-  logic        skid_pop;
-  logic [4:0]  skid_count_next;
+  logic [SKID-1:0][63:0] skid_word;
+  logic [SKID-1:0]       skid_select;
+  logic [4:0]            skid_head;
+  logic [4:0]            skid_tail;
+  logic [4:0]            skid_count;
+  logic                  mem_valid;
+  logic [63:0]           mem_word;
+  logic                  mem_ready;
+  logic                  skid_pop;
+  logic [4:0]            skid_count_next;
 
   assign mem_valid = (skid_count != 5'd0);
-  assign mem_word = skid_word[skid_head];
   assign skid_pop = mem_valid && mem_ready;
   assign skid_count_next = skid_count + {4'd0, mem_push} - {4'd0, skid_pop};
 
@@ -83,13 +85,30 @@ module masan_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < SKID; i++) begin
-        skid_word[i] <= '0;
-      end
-    end else if (mem_push) begin
-      skid_word[skid_tail] <= mem_push_word;
+  for (genvar i = 0; i < SKID; i++) begin : g_skid
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    masan_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (mem_push && (skid_tail == 5'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= mem_push_word;
+    end
+
+    assign skid_word[i] = entry;
+    assign skid_select[i] = (skid_head == 5'(i));
+  end
+
+  // Head read as an AND-OR over the decoded head
+  always_comb begin
+    mem_word = '0;
+    for (int i = 0; i < SKID; i++) begin
+      mem_word = mem_word | (skid_word[i] & {64{skid_select[i]}});
     end
   end
 
@@ -195,28 +214,24 @@ module masan_merge (
   assign take_word = candidate_word[take_domain];
 
   // HELD WORDS
-  // The held words only load on the first word of a pair, so their clock is gated.
+  // A held word loads only on the first word of a pair, so its clock is gated
   logic [2:0] hold_load;
-  logic [2:0] hold_clk;
 
   for (genvar d = 0; d < 3; d++) begin : g_hold
+    logic        hold_clk;
+    logic [63:0] word;
+
     assign hold_load[d] = take_onehot[d] && !hold_valid[d];
 
     masan_clock_gate u_hold_gate (
       .clk     (clk),
-      .enable  (hold_load[d] || !rst_n),
+      .enable  (hold_load[d]),
       .scan_en (scan_en),
-      .gclk    (hold_clk[d])
+      .gclk    (hold_clk)
     );
 
-    logic [63:0] word;
-
-    always_ff @(posedge hold_clk[d]) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= take_word;
-      end
+    always_ff @(posedge hold_clk) begin
+      word <= take_word;
     end
 
     assign hold_word[d] = word;
@@ -259,6 +274,7 @@ module masan_merge (
           bursts_left[d] <= (region_len[d] == 20'd0) ? 20'd0 : region_len[d] - 20'd1;
           seen[d] <= 1'b0;
           error_bits[d] <= '0;
+          ended_age[d] <= '0;
         end else if (domain_reset[d] && ((state[d] == OPEN) || (state[d] == PAD))) begin
           // A domain reset alone gets no closing marker, and its open burst stays in the ring
           state[d] <= DONE;
@@ -296,49 +312,76 @@ module masan_merge (
   end
 
   // PAIR QUEUE
-  logic [1:0][127:0] queue_pair;
-  logic [1:0][1:0]   queue_domain;
+  // Two gated entries. The front entry loads a new pair or the back one,
+  // the back entry only a new pair.
+  logic [127:0]      front_pair;
+  logic [1:0]        front_domain;
+  logic [127:0]      back_pair;
+  logic [1:0]        back_domain;
   logic              queue_pop;
   logic [127:0]      new_pair;
+  logic              push_front;
+  logic              front_load;
+  logic              back_load;
+  logic              front_clk;
+  logic              back_clk;
 
   assign new_pair = {take_word, hold_word[take_domain]};
   assign queue_pop = write_valid && write_ready;
   assign write_valid = (queue_count != 2'd0);
-  assign write_domain = queue_domain[0];
-  assign write_pair = queue_pair[0];
+  assign write_domain = front_domain;
+  assign write_pair = front_pair;
+
+  assign push_front = pair_push && ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop));
+  assign front_load = push_front || queue_pop;
+  assign back_load = pair_push && !push_front;
+
+  masan_clock_gate u_front_gate (
+    .clk     (clk),
+    .enable  (front_load),
+    .scan_en (scan_en),
+    .gclk    (front_clk)
+  );
+
+  masan_clock_gate u_back_gate (
+    .clk     (clk),
+    .enable  (back_load),
+    .scan_en (scan_en),
+    .gclk    (back_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    if (push_front) begin
+      front_pair <= new_pair;
+      front_domain <= take_domain;
+    end else begin
+      front_pair <= back_pair;
+      front_domain <= back_domain;
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    back_pair <= new_pair;
+    back_domain <= take_domain;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
-      queue_pair <= '0;
-      queue_domain <= '0;
       last_domain <= 2'd2;
     end else begin
       if (take) begin
         last_domain <= take_domain;
       end
       queue_count <= queue_count + {1'b0, pair_push} - {1'b0, queue_pop};
-      if (queue_pop) begin
-        queue_pair[0] <= queue_pair[1];
-        queue_domain[0] <= queue_domain[1];
-      end
-      if (pair_push) begin
-        if ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop)) begin
-          queue_pair[0] <= new_pair;
-          queue_domain[0] <= take_domain;
-        end else begin
-          queue_pair[1] <= new_pair;
-          queue_domain[1] <= take_domain;
-        end
-      end
     end
   end
 
   // STATUS
   for (genvar d = 0; d < 3; d++) begin : g_status
     logic queued;
-    assign queued = ((queue_count != 2'd0) && (queue_domain[0] == 2'(d)))
-                 || ((queue_count == 2'd2) && (queue_domain[1] == 2'(d)));
+    assign queued = ((queue_count != 2'd0) && (front_domain == 2'(d)))
+                 || ((queue_count == 2'd2) && (back_domain == 2'(d)));
     assign kill[d] = recording && ((state[d] == PAD) || (state[d] == DONE));
     assign closed[d] = (state[d] == DONE) && !queued;
   end

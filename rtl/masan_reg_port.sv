@@ -31,15 +31,15 @@ module masan_reg_port (
   always_ff @(posedge rclk) begin
     if (!rrst_n) begin
       req_q <= 1'b0;
-      we_q <= 1'b0;
-      addr_q <= '0;
-      wdata_q <= '0;
     end else begin
       req_q <= reg_req;
-      we_q <= reg_we;
-      addr_q <= reg_addr;
-      wdata_q <= reg_wdata;
     end
+  end
+
+  always_ff @(posedge rclk) begin
+    we_q <= reg_we;
+    addr_q <= reg_addr;
+    wdata_q <= reg_wdata;
   end
 
   // RCLK HANDSHAKE
@@ -87,33 +87,41 @@ module masan_reg_port (
     .q     (cross_req_sync)
   );
 
+  logic start;
+
+  assign start = cross_req_sync && !cross_ack && !pending;
+
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       access <= 1'b0;
-      access_we <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
       pending <= 1'b0;
       answer <= 1'b0;
       cross_ack <= 1'b0;
-      rdata_hold <= '0;
     end else begin
-      access <= 1'b0;
+      access <= start;
       answer <= access;
-      if (cross_req_sync && !cross_ack && !pending) begin
-        access <= 1'b1;
-        access_we <= we_q;
-        access_addr <= addr_q;
-        access_wdata <= wdata_q;
+      if (start) begin
         pending <= 1'b1;
       end
       if (answer) begin
-        rdata_hold <= access_rdata;
         cross_ack <= 1'b1;
         pending <= 1'b0;
       end else if (cross_ack && !cross_req_sync) begin
         cross_ack <= 1'b0;
       end
+    end
+  end
+
+  // The fields are read only beside access, and the read data only once
+  // the acknowledge has crossed
+  always_ff @(posedge mclk) begin
+    if (start) begin
+      access_we <= we_q;
+      access_addr <= addr_q;
+      access_wdata <= wdata_q;
+    end
+    if (answer) begin
+      rdata_hold <= access_rdata;
     end
   end
 

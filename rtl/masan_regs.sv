@@ -114,6 +114,21 @@ module masan_regs (
   assign arm_record = write_ctrl && !run_active && ask_record && !ask_replay && !arm_refused;
   assign arm_replay = write_ctrl && !run_active && ask_replay && !ask_record && !arm_refused;
 
+  // FRESH STATUS
+  // An arm clears the mem domain's status two cycles later, and the links
+  // of the other domains hold theirs at zero from the arm on. Domain status
+  // is therefore ignored in those two cycles.
+  logic       arm_q;
+  logic       status_blank;
+  logic [2:0] end_request;
+  logic [2:0] replaying;
+  logic [2:0] recording;
+
+  assign status_blank = arm || arm_q;
+  assign end_request = sched_end_req & {3{!status_blank}};
+  assign replaying = sched_replaying & {3{!status_blank}};
+  assign recording = asm_running & {3{!status_blank}};
+
   // END OF RUN
   logic [2:0] record_done;
   logic       replay_settled;
@@ -128,7 +143,7 @@ module masan_regs (
 
   assign replay_settled = replay_end && (settle == 4'd15);
   assign run_end = (rec_arm && (&record_done))
-                || (rep_arm && replay_settled && !(|sched_replaying) && fill_idle);
+                || (rep_arm && replay_settled && !(|replaying) && fill_idle);
 
   always_comb begin
     replay_break = 1'b0;
@@ -136,7 +151,7 @@ module masan_regs (
     break_by_reset = 1'b0;
     break_by_read = 1'b0;
     for (int d = 2; d >= 0; d--) begin
-      if (sched_end_req[d] || domain_reset[d]) begin
+      if (end_request[d] || domain_reset[d]) begin
         replay_break = 1'b1;
         break_domain = 2'(d);
         break_by_reset = domain_reset[d];
@@ -157,6 +172,7 @@ module masan_regs (
       drop <= 1'b0;
       replay_mode <= 1'b0;
       arm <= 1'b0;
+      arm_q <= 1'b0;
       stop_req <= 1'b0;
       ended <= '0;
       replay_end <= 1'b0;
@@ -167,6 +183,7 @@ module masan_regs (
       settle <= '0;
     end else begin
       arm <= arm_record || arm_replay;
+      arm_q <= arm;
 
       if (write_ctrl && !run_active && !(ask_record && ask_replay)) begin
         drop <= access_wdata[2];
@@ -226,7 +243,7 @@ module masan_regs (
         end
 
         if (rep_arm && replay_settled) begin
-          ended <= ended | ~sched_replaying;
+          ended <= ended | ~replaying;
         end
       end
     end
@@ -305,13 +322,19 @@ module masan_regs (
   end
 
   // STATUS WORD
+  // The end of replay is shown only once its cause has arrived, so that
+  // REPLAY_END never reads 1 beside a provisional cause
   logic [2:0]  running;
+  logic        end_shown;
+  logic [5:0]  end_fields;
   logic [31:0] status;
 
-  assign running = ((asm_running & {3{rec_arm}}) | (sched_replaying & {3{rep_arm}})) & ~ended;
+  assign running = ((recording & {3{rec_arm}}) | (replaying & {3{rep_arm}})) & ~ended;
+  assign end_shown = replay_end && !cause_pending;
+  assign end_fields = end_shown ? {end_cause, end_domain, 1'b1} : 6'd0;
   assign status = {2'b00, config_err, domain_reset_flag, overflow, lane_fault,
                    ecc_double, ecc_corr, region_full_flag, axi_err,
-                   4'd0, end_cause, end_domain, replay_end, ended, running};
+                   4'd0, end_fields, ended, running};
 
   // READ DATA
   always_ff @(posedge clk) begin
@@ -344,6 +367,12 @@ module masan_regs (
   // DOMAIN LEVELS
   // Every level that crosses to a domain leaves a flop. Stop and replay end
   // are qualified by their arm so that an arm never meets a stale stop.
+  // The replay end level is taken from the condition that sets replay_end,
+  // so it leaves for the domains in the same cycle as replay_end itself.
+  logic replay_end_set;
+
+  assign replay_end_set = rep_arm && !replay_end && (replay_break || (write_ctrl && ask_stop));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       domain_config <= '0;
@@ -353,7 +382,7 @@ module masan_regs (
       for (int d = 0; d < 3; d++) begin
         domain_config[d] <= {watermark[d],
                              replay_mode,
-                             replay_end && rep_arm,
+                             (replay_end || replay_end_set) && rep_arm,
                              kill[d],
                              stop_req && rec_arm,
                              drop,

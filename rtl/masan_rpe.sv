@@ -192,10 +192,12 @@ module masan_rpe #(
   logic [31:0] cpu_asm_stalls;
   logic [31:0] cpu_sched_events;
   logic [31:0] cpu_sched_stalls;
+  logic        cpu_count_clear;
 
   masan_assembler #(.LANES(12), .DOMAIN(2'd0)) u_cpu_assembler (
     .clk          (cclk),
     .rst_n        (c_rst_n),
+    .scan_en      (scan_en),
     .tap_ptr      (cpu_tap_ptr),
     .start        (cpu_start),
     .rec_arm      (cpu_config[0]),
@@ -206,6 +208,7 @@ module masan_rpe #(
     .watermark    (cpu_config[13:7]),
     .free_entries (cpu_free_entries),
     .stall_pin    (cpu_stall),
+    .count_clear  (cpu_count_clear),
     .push         (cpu_push),
     .push_word    (cpu_push_word),
     .rec_stall    (cpu_rec_stall),
@@ -222,11 +225,13 @@ module masan_rpe #(
   masan_scheduler #(.LANES(12), .DOMAIN(2'd0), .SCHED_DEPTH(SCHED_DEPTH)) u_cpu_scheduler (
     .clk           (cclk),
     .rst_n         (c_rst_n),
+    .scan_en       (scan_en),
     .rep_arm       (cpu_config[1]),
     .replay_end    (cpu_config[5]),
     .start_edge    (cpu_start_edge),
     .live_ptr      (cpu_live_ptr),
     .rec_stall     (cpu_rec_stall),
+    .count_clear   (cpu_count_clear),
     .in_valid      (cpu_in_valid),
     .in_word       (cpu_in_word),
     .in_ready      (cpu_in_ready),
@@ -246,6 +251,7 @@ module masan_rpe #(
   masan_domain_link u_cpu_link (
     .mclk           (mclk),
     .mrst_n         (m_rst_n),
+    .arm_m          (arm),
     .config_m       (domain_config[0]),
     .status_m       (status_m[0]),
     .domain_reset_m (domain_reset[0]),
@@ -254,6 +260,7 @@ module masan_rpe #(
     .dclk           (cclk),
     .drst_n         (c_rst_n),
     .config_d       (cpu_config),
+    .count_clear    (cpu_count_clear),
     .status_d       (cpu_status),
     .count_replay   (cpu_config[6]),
     .asm_events     (cpu_asm_events),
@@ -276,10 +283,12 @@ module masan_rpe #(
   logic [31:0] noc_asm_stalls;
   logic [31:0] noc_sched_events;
   logic [31:0] noc_sched_stalls;
+  logic        noc_count_clear;
 
   masan_assembler #(.LANES(12), .DOMAIN(2'd1)) u_noc_assembler (
     .clk          (nclk),
     .rst_n        (n_rst_n),
+    .scan_en      (scan_en),
     .tap_ptr      (noc_tap_ptr),
     .start        (noc_start),
     .rec_arm      (noc_config[0]),
@@ -290,6 +299,7 @@ module masan_rpe #(
     .watermark    (noc_config[13:7]),
     .free_entries (noc_free_entries),
     .stall_pin    (noc_stall),
+    .count_clear  (noc_count_clear),
     .push         (noc_push),
     .push_word    (noc_push_word),
     .rec_stall    (noc_rec_stall),
@@ -306,11 +316,13 @@ module masan_rpe #(
   masan_scheduler #(.LANES(12), .DOMAIN(2'd1), .SCHED_DEPTH(SCHED_DEPTH)) u_noc_scheduler (
     .clk           (nclk),
     .rst_n         (n_rst_n),
+    .scan_en       (scan_en),
     .rep_arm       (noc_config[1]),
     .replay_end    (noc_config[5]),
     .start_edge    (noc_start_edge),
     .live_ptr      (noc_live_ptr),
     .rec_stall     (noc_rec_stall),
+    .count_clear   (noc_count_clear),
     .in_valid      (noc_in_valid),
     .in_word       (noc_in_word),
     .in_ready      (noc_in_ready),
@@ -330,6 +342,7 @@ module masan_rpe #(
   masan_domain_link u_noc_link (
     .mclk           (mclk),
     .mrst_n         (m_rst_n),
+    .arm_m          (arm),
     .config_m       (domain_config[1]),
     .status_m       (status_m[1]),
     .domain_reset_m (domain_reset[1]),
@@ -338,6 +351,7 @@ module masan_rpe #(
     .dclk           (nclk),
     .drst_n         (n_rst_n),
     .config_d       (noc_config),
+    .count_clear    (noc_count_clear),
     .status_d       (noc_status),
     .count_replay   (noc_config[6]),
     .asm_events     (noc_asm_events),
@@ -364,6 +378,7 @@ module masan_rpe #(
   masan_assembler #(.LANES(8), .DOMAIN(2'd2)) u_mem_assembler (
     .clk          (mclk),
     .rst_n        (m_rst_n),
+    .scan_en      (scan_en),
     .tap_ptr      (mem_tap_ptr),
     .start        (mem_start),
     .rec_arm      (mem_config[0]),
@@ -374,6 +389,7 @@ module masan_rpe #(
     .watermark    (mem_config[13:7]),
     .free_entries (mem_free_entries),
     .stall_pin    (mem_stall),
+    .count_clear  (1'b0),
     .push         (mem_push),
     .push_word    (mem_push_word),
     .rec_stall    (mem_rec_stall),
@@ -390,11 +406,13 @@ module masan_rpe #(
   masan_scheduler #(.LANES(8), .DOMAIN(2'd2), .SCHED_DEPTH(SCHED_DEPTH)) u_mem_scheduler (
     .clk           (mclk),
     .rst_n         (m_rst_n),
+    .scan_en       (scan_en),
     .rep_arm       (mem_config[1]),
     .replay_end    (mem_config[5]),
     .start_edge    (mem_start_edge),
     .live_ptr      (mem_live_ptr),
     .rec_stall     (mem_rec_stall),
+    .count_clear   (1'b0),
     .in_valid      (mem_in_valid),
     .in_word       (mem_in_word),
     .in_ready      (mem_in_ready),
@@ -429,6 +447,7 @@ module masan_rpe #(
   logic [6:0]  noc_replay_free;
 
   masan_async_fifo u_cpu_record_fifo (
+    .scan_en      (scan_en),
     .wclk         (cclk),
     .wrst_n       (c_rst_n),
     .wflush       (1'b0),
@@ -444,6 +463,7 @@ module masan_rpe #(
   );
 
   masan_async_fifo u_noc_record_fifo (
+    .scan_en      (scan_en),
     .wclk         (nclk),
     .wrst_n       (n_rst_n),
     .wflush       (1'b0),
@@ -459,6 +479,7 @@ module masan_rpe #(
   );
 
   masan_async_fifo u_cpu_replay_fifo (
+    .scan_en      (scan_en),
     .wclk         (mclk),
     .wrst_n       (m_rst_n),
     .wflush       (run_end),
@@ -474,6 +495,7 @@ module masan_rpe #(
   );
 
   masan_async_fifo u_noc_replay_fifo (
+    .scan_en      (scan_en),
     .wclk         (mclk),
     .wrst_n       (m_rst_n),
     .wflush       (run_end),
@@ -543,6 +565,7 @@ module masan_rpe #(
   masan_trace_ring u_ring (
     .clk              (mclk),
     .rst_n            (m_rst_n),
+    .scan_en          (scan_en),
     .replay           (replay_mode),
     .arm              (arm),
     .steer_enable     (steer_enable),
@@ -583,6 +606,7 @@ module masan_rpe #(
   masan_axi_manager u_axi (
     .clk               (mclk),
     .rst_n             (m_rst_n),
+    .scan_en           (scan_en),
     .replay            (replay_mode),
     .arm               (arm),
     .fill_enable       (steer_enable),

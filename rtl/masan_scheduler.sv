@@ -6,11 +6,13 @@ module masan_scheduler #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               rep_arm,
   input  logic               replay_end,
   input  logic               start_edge,
   input  logic [5*LANES-1:0] live_ptr,
   input  logic               rec_stall,
+  input  logic               count_clear,        // the registers were reset alone
   input  logic               in_valid,
   input  logic [63:0]        in_word,
   output logic               in_ready,
@@ -68,15 +70,23 @@ module masan_scheduler #(
     end
   endfunction
 
-  // A forced pointer has passed the live one when forced - live lies in 1 to 16
-  function automatic logic none_passed(input logic [FORCE_BITS-1:0] forced, input logic [FORCE_BITS-1:0] live);
+  // A forced pointer has passed the live one when forced - live lies in 1 to 16. Only the lanes that a word
+  // moves are checked, because a lane left where it is cannot be moved past its live pointer.
+  function automatic logic none_passed(input logic [FORCE_BITS-1:0] forced, input logic [FORCE_BITS-1:0] live,
+                                       input logic [LANES-1:0] moving);
     logic [4:0] distance;
     none_passed = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       distance = forced[5*lane +: 5] - live[5*lane +: 5];
-      if (distance[4] ? (distance[3:0] == 4'd0) : (distance[3:0] != 4'd0)) begin
+      if (moving[lane] && (distance[4] ? (distance[3:0] == 4'd0) : (distance[3:0] != 4'd0))) begin
         none_passed = 1'b0;
       end
+    end
+  endfunction
+
+  function automatic logic [LANES-1:0] moved_lanes(input logic [STEP_BITS-1:0] step);
+    for (int lane = 0; lane < LANES; lane++) begin
+      moved_lanes[lane] = step[3*lane +: 3] != 3'd0;
     end
   endfunction
 
@@ -101,12 +111,14 @@ module masan_scheduler #(
   logic        take;
   logic        keep;
   logic        raw_valid;
+  logic        raw_clk;
   logic [63:0] raw_word;
   logic        decode_keep;
   logic [56:0] decoded;
   logic        decoded_corrected;
   logic        decoded_double;
   logic        entry_valid;
+  logic        entry_clk;
   logic [56:0] entry_data;
   logic        entry_corrected;
   logic        entry_double;
@@ -119,13 +131,20 @@ module masan_scheduler #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       raw_valid <= 1'b0;
-      raw_word <= '0;
     end else begin
       raw_valid <= keep;
-      if (keep) begin
-        raw_word <= in_word;
-      end
     end
+  end
+
+  masan_clock_gate u_raw_gate (
+    .clk     (clk),
+    .enable  (keep),
+    .scan_en (scan_en),
+    .gclk    (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw_word <= in_word;
   end
 
   masan_secded_dec u_dec (
@@ -140,17 +159,22 @@ module masan_scheduler #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
-      entry_data <= '0;
-      entry_corrected <= 1'b0;
-      entry_double <= 1'b0;
     end else begin
       entry_valid <= decode_keep;
-      if (decode_keep) begin
-        entry_data <= decoded;
-        entry_corrected <= decoded_corrected;
-        entry_double <= decoded_double;
-      end
     end
+  end
+
+  masan_clock_gate u_entry_gate (
+    .clk     (clk),
+    .enable  (decode_keep),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_data <= decoded;
+    entry_corrected <= decoded_corrected;
+    entry_double <= decoded_double;
   end
 
   // ENTRY: CLASSIFICATION
@@ -243,24 +267,34 @@ module masan_scheduler #(
   end
 
   // QUEUE
-  entry_t   slots [SCHED_DEPTH];
-  pointer_t write_slot;
-  pointer_t read_slot;
-  logic [POINTER_BITS:0] queue_count;
-  logic     queue_pop;
-  entry_t   queue_head;
+  // Slots have no reset and load through their own clock gate. A slot is
+  // read only after it has been written.
+  entry_t [SCHED_DEPTH-1:0] slots;
+  pointer_t                 write_slot;
+  pointer_t                 read_slot;
+  logic [POINTER_BITS:0]    queue_count;
+  logic                     queue_pop;
+  entry_t                   queue_head;
+
+  for (genvar slot = 0; slot < SCHED_DEPTH; slot++) begin : g_slot
+    logic   slot_clk;
+    entry_t word;
+
+    masan_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (enqueue && (write_slot == pointer_t'(slot))),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= entry_new;
+    end
+
+    assign slots[slot] = word;
+  end
 
   assign queue_head = slots[read_slot];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < SCHED_DEPTH; slot++) begin
-        slots[slot] <= '0;
-      end
-    end else if (enqueue) begin
-      slots[write_slot] <= entry_new;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !rep_arm) begin
@@ -310,6 +344,7 @@ module masan_scheduler #(
   logic                  head_end;
   logic [2:0]            head_cause;
   logic [FORCE_BITS-1:0] head_target;
+  logic [LANES-1:0]      head_moving;    // lanes that the head word moves
   logic                  last_pre;       // the last word applied was a pre-advance word
   logic                  after_pre;
   logic                  ready_q;        // head_target has passed no live pointer
@@ -321,6 +356,14 @@ module masan_scheduler #(
   logic                  next_take;
   logic                  third_take;
   logic [FORCE_BITS-1:0] forced_plus_next;
+  logic                  started;
+  logic                  waiting;        // start edge seen, cycle 0 not yet given
+  logic                  halted;
+  logic                  end_due;
+  logic                  decide_stall;
+  logic                  decide_enable;
+  logic                  decide_match;
+  logic                  start_now;
 
   assign head_take = next_valid && (apply || !head_valid) && !ended_q;
   assign next_take = third_valid && (!next_valid || (head_take && head_valid));
@@ -328,39 +371,74 @@ module masan_scheduler #(
   assign queue_pop = third_take;
   assign forced_plus_next = add_lanes(forced, next_entry.advance);
 
+  // Stage payloads have no reset, because each is loaded before its valid
+  // bit rises, and load through clock gates
+  logic third_clk;
+  logic next_clk;
+  logic next_target_load;
+  logic next_target_clk;
+  logic head_clk;
+
+  masan_clock_gate u_third_gate (
+    .clk     (clk),
+    .enable  (third_take),
+    .scan_en (scan_en),
+    .gclk    (third_clk)
+  );
+
+  always_ff @(posedge third_clk) begin
+    third_entry <= queue_head;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !rep_arm) begin
       third_valid <= 1'b0;
-      third_entry <= '0;
     end else if (third_take) begin
       third_valid <= 1'b1;
-      third_entry <= queue_head;
     end else if (next_take) begin
       third_valid <= 1'b0;
     end
   end
 
+  masan_clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (next_take),
+    .scan_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_entry <= third_entry;
+    next_count <= third_entry.delta_zero ? 16'd0 : third_entry.delta - 16'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !rep_arm) begin
       next_valid <= 1'b0;
-      next_entry <= '0;
-      next_count <= '0;
-      next_target <= '0;
-    end else begin
-      if (next_take) begin
-        next_valid <= 1'b1;
-        next_entry <= third_entry;
-        next_count <= third_entry.delta_zero ? 16'd0 : third_entry.delta - 16'd1;
-      end else if (head_take) begin
-        next_valid <= 1'b0;
-      end
+    end else if (next_take) begin
+      next_valid <= 1'b1;
+    end else if (head_take) begin
+      next_valid <= 1'b0;
+    end
+  end
 
-      // next_target equals head_target while the next stage is empty, so one adder serves every refill
-      if (next_take) begin
-        next_target <= add_lanes(next_target, third_entry.advance);
-      end else if (head_take && !head_valid) begin
-        next_target <= forced_plus_next;
-      end
+  // next_target equals head_target while the next stage is empty, so one
+  // adder serves every refill. Both are set from the forced pointers when
+  // the head is loaded empty, which cannot coincide with a refill.
+  assign next_target_load = next_take || (head_take && !head_valid);
+
+  masan_clock_gate u_next_target_gate (
+    .clk     (clk),
+    .enable  (next_target_load),
+    .scan_en (scan_en),
+    .gclk    (next_target_clk)
+  );
+
+  always_ff @(posedge next_target_clk) begin
+    if (next_take) begin
+      next_target <= add_lanes(next_target, third_entry.advance);
+    end else begin
+      next_target <= forced_plus_next;
     end
   end
 
@@ -368,35 +446,43 @@ module masan_scheduler #(
   // passed yet. After any other word the count starts on the following cycle.
   assign after_pre = head_valid ? head_pre : last_pre;
 
+  masan_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_take),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_event <= next_entry.is_event;
+    head_pre <= next_entry.is_pre;
+    head_end <= next_entry.is_end;
+    head_cause <= next_entry.cause;
+    head_target <= head_valid ? next_target : forced_plus_next;
+    head_moving <= moved_lanes(next_entry.advance);
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      head_count <= after_pre ? next_entry.delta : next_count;
+      head_zero <= after_pre ? next_entry.delta_zero : (next_entry.delta_zero || next_entry.delta_one);
+      head_one <= after_pre ? next_entry.delta_one : next_entry.delta_two;
+    end else if (count_step) begin
+      head_count <= head_count - 16'd1;
+      head_zero <= head_one;
+      head_one <= head_count == 16'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !rep_arm) begin
       head_valid <= 1'b0;
-      head_count <= '0;
-      head_zero <= 1'b0;
-      head_one <= 1'b0;
-      head_event <= 1'b0;
-      head_pre <= 1'b0;
-      head_end <= 1'b0;
-      head_cause <= '0;
-      head_target <= '0;
       last_pre <= 1'b0;
     end else begin
       if (head_take) begin
         head_valid <= 1'b1;
-        head_count <= after_pre ? next_entry.delta : next_count;
-        head_zero <= after_pre ? next_entry.delta_zero : (next_entry.delta_zero || next_entry.delta_one);
-        head_one <= after_pre ? next_entry.delta_one : next_entry.delta_two;
-        head_event <= next_entry.is_event;
-        head_pre <= next_entry.is_pre;
-        head_end <= next_entry.is_end;
-        head_cause <= next_entry.cause;
-        head_target <= head_valid ? next_target : forced_plus_next;
       end else if (apply || end_now) begin
         head_valid <= 1'b0;
-      end else if (count_step) begin
-        head_count <= head_count - 16'd1;
-        head_zero <= head_one;
-        head_one <= head_count == 16'd2;
       end
       if (apply) begin
         last_pre <= head_pre;
@@ -405,45 +491,68 @@ module masan_scheduler #(
   end
 
   // READINESS
-  // Checked one word ahead against the live pointers of the previous cycle, which only errs towards a stall
+  // Checked one word ahead against the live pointers of the previous cycle, which only errs towards a stall.
+  // Both compares take their operands by the started flop alone, so the live pointers and the decision only
+  // meet in the last mux. Before the start the first compare checks the START pointers and the second the
+  // head word, after it the first checks the head word and the second the word after it.
+  logic [FORCE_BITS-1:0] first_target;
+  logic [LANES-1:0]      first_moving;
+  logic                  first_passed;
+  logic [FORCE_BITS-1:0] second_target;
+  logic [LANES-1:0]      second_moving;
+  logic                  second_passed;
+
+  assign first_target = started ? head_target : forced;
+  assign first_moving = started ? head_moving : '1;
+  assign second_target = started ? next_target : head_target;
+  assign second_moving = started ? moved_lanes(next_entry.advance) : head_moving;
+  assign first_passed = none_passed(first_target, live_ptr, first_moving);
+  assign second_passed = none_passed(second_target, live_ptr, second_moving);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       start_ready_q <= 1'b0;
     end else begin
-      start_ready_q <= none_passed(forced, live_ptr);
+      start_ready_q <= first_passed;
       if (head_take && !head_valid) begin
         ready_q <= 1'b0;
       end else if (apply) begin
-        ready_q <= next_valid && none_passed(next_target, live_ptr);
+        ready_q <= next_valid && second_passed;
+      end else if (started) begin
+        ready_q <= first_passed;
       end else begin
-        ready_q <= none_passed(head_target, live_ptr);
+        ready_q <= second_passed;
       end
     end
   end
 
   // FORCED POINTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forced <= '0;
-    end else if (entry_valid && !start_lo_seen && entry_start_lo) begin
-      forced <= (forced & ~start_lo_mask) | start_lo_ptr;
-    end else if (entry_valid && start_lo_seen && !start_hi_seen && entry_start_hi) begin
-      forced <= (forced & start_lo_mask) | start_hi_ptr;
-    end else if (apply) begin
+  logic forced_load;
+  logic forced_clk;
+
+  assign forced_load = (entry_valid && !start_lo_seen && entry_start_lo)
+                    || (entry_valid && start_lo_seen && !start_hi_seen && entry_start_hi)
+                    || apply;
+
+  masan_clock_gate u_forced_gate (
+    .clk     (clk),
+    .enable  (forced_load),
+    .scan_en (scan_en),
+    .gclk    (forced_clk)
+  );
+
+  always_ff @(posedge forced_clk) begin
+    if (apply) begin
       forced <= head_target;
+    end else if (!start_lo_seen) begin
+      forced <= (forced & ~start_lo_mask) | start_lo_ptr;
+    end else begin
+      forced <= (forced & start_lo_mask) | start_hi_ptr;
     end
   end
 
   // DECISION
-  logic started;
-  logic waiting;                         // start edge seen, cycle 0 not yet given
-  logic halted;
-  logic end_due;
-  logic decide_stall;
-  logic decide_enable;
-  logic decide_match;
-  logic start_now;
 
   assign halted = !rep_arm || ended_q || replay_end;
   assign end_due = head_valid && head_end && (head_cause == CAUSE_BAD || (started && head_zero));
@@ -527,10 +636,21 @@ module masan_scheduler #(
   logic                  stall_1;
   logic                  stall_2;
 
+  // The two inner pointer stages have no reset. They take zero from the
+  // decision in the first two edges of a reset, which is always longer.
+  always_ff @(posedge clk) begin
+    if (!decide_enable) begin
+      force_ptr_1 <= '0;
+    end else if (apply) begin
+      force_ptr_1 <= to_gray(head_target);
+    end else begin
+      force_ptr_1 <= to_gray(forced);
+    end
+    force_ptr_2 <= force_ptr_1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      force_ptr_1 <= '0;
-      force_ptr_2 <= '0;
       force_ptr <= '0;
       force_en_1 <= 1'b0;
       force_en_2 <= 1'b0;
@@ -542,14 +662,6 @@ module masan_scheduler #(
       stall_2 <= 1'b0;
       stall <= 1'b0;
     end else begin
-      if (!decide_enable) begin
-        force_ptr_1 <= '0;
-      end else if (apply) begin
-        force_ptr_1 <= to_gray(head_target);
-      end else begin
-        force_ptr_1 <= to_gray(forced);
-      end
-      force_ptr_2 <= force_ptr_1;
       force_ptr <= force_ptr_2;
       force_en_1 <= decide_enable;
       force_en_2 <= force_en_1;
@@ -568,8 +680,6 @@ module masan_scheduler #(
     if (!rst_n || arm_rise) begin
       ecc_corrected <= 1'b0;
       ecc_double <= 1'b0;
-      event_count <= '0;
-      stall_count <= '0;
     end else begin
       if (entry_valid && entry_corrected && !drain) begin
         ecc_corrected <= 1'b1;
@@ -577,11 +687,43 @@ module masan_scheduler #(
       if (enqueue && entry_bad && !drain) begin
         ecc_double <= 1'b1;
       end
-      if (match_1) begin
-        event_count <= event_count + 32'd1;
+    end
+  end
+
+  // EVENT AND STALL COUNTS
+  // Split into 16-bit halves with the carry announced a step ahead, as in the assembler
+  logic count_reset;
+  logic event_step;
+  logic event_low_full;
+  logic stall_step;
+  logic stall_low_full;
+
+  assign count_reset = !rst_n || arm_rise || count_clear;
+  assign event_step = match_1;
+  assign stall_step = stall_1 && rep_arm_q;
+
+  always_ff @(posedge clk) begin
+    if (count_reset) begin
+      event_count <= '0;
+      event_low_full <= 1'b0;
+    end else if (event_step) begin
+      event_count[15:0] <= event_count[15:0] + 16'd1;
+      event_low_full <= (event_count[15:0] == 16'hFFFE);
+      if (event_low_full) begin
+        event_count[31:16] <= event_count[31:16] + 16'd1;
       end
-      if (stall_1 && rep_arm_q) begin
-        stall_count <= stall_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_reset) begin
+      stall_count <= '0;
+      stall_low_full <= 1'b0;
+    end else if (stall_step) begin
+      stall_count[15:0] <= stall_count[15:0] + 16'd1;
+      stall_low_full <= (stall_count[15:0] == 16'hFFFE);
+      if (stall_low_full) begin
+        stall_count[31:16] <= stall_count[31:16] + 16'd1;
       end
     end
   end

@@ -2,6 +2,7 @@
 module masan_trace_ring (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 replay,             // fill writes and the steering reads
   input  logic                 arm,                // one cycle at an arm, empties every segment
   input  logic                 steer_enable,       // replay armed and not ended
@@ -25,7 +26,7 @@ module masan_trace_ring (
   // SPILL READER
   input  logic                 spill_read,         // always granted
   input  logic [1:0]           spill_domain,
-  output logic                 spill_data_valid,   // two cycles after spill_read
+  output logic                 spill_data_valid,   // three cycles after spill_read
   output logic [127:0]         spill_data,
 
   // REPLAY STEERING
@@ -67,6 +68,7 @@ module masan_trace_ring (
   logic [2:0][8:0] tail;
   logic [2:0][1:0] steer_count;
   logic [2:0]      steer_pending;
+  logic [2:0]      steer_landing;
   logic [1:0]      last_steer;
   logic            steer_read;
   logic [1:0]      steer_domain;
@@ -74,6 +76,7 @@ module masan_trace_ring (
   logic [1:0]      read_domain;
   logic [8:0]      read_address;
 
+  // Reads in flight (pending, landing) count against the two pair slots of a domain
   always_comb begin
     steer_read = 1'b0;
     steer_domain = 2'd0;
@@ -81,7 +84,7 @@ module masan_trace_ring (
       logic [1:0] d;
       d = 2'((int'(last_steer) + step) % 3);
       if (!steer_read && replay && steer_enable && (segment_count[d] != 10'd0)
-          && ((steer_count[d] + {1'b0, steer_pending[d]}) <= 2'd1)) begin
+          && ((steer_count[d] + {1'b0, steer_pending[d]} + {1'b0, steer_landing[d]}) <= 2'd1)) begin
         steer_read = 1'b1;
         steer_domain = d;
       end
@@ -109,23 +112,58 @@ module masan_trace_ring (
   assign fill_ready = replay && write_grant;
 
   // BANKS
+  // Each bank pair has its own input registers, placed beside its banks, so
+  // an access reaches the macros one cycle after it is granted. Read data
+  // still goes through pair select and steering in the cycle it leaves the
+  // bank.
   logic [3:0][63:0] bank_rdata;
 
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic bank_read;
-    logic bank_write;
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic         pair_read;
+    logic         pair_write;
+    logic         pair_ce;
+    logic         pair_we;
+    logic [7:0]   pair_addr;
+    logic         pair_data_clk;
+    logic [127:0] pair_wdata;
 
-    assign bank_read = read_issue && (read_address[0] == 1'(b / 2));
-    assign bank_write = write_grant && (write_address[0] == 1'(b / 2));
+    assign pair_read = read_issue && (read_address[0] == 1'(pair));
+    assign pair_write = write_grant && (write_address[0] == 1'(pair));
 
-    masan_sram_1p u_bank (
-      .clk   (clk),
-      .ce    (bank_read || bank_write),
-      .we    (!bank_read),
-      .addr  (bank_read ? read_address[8:1] : write_address[8:1]),
-      .wdata ((b % 2 == 1) ? write_pair[127:64] : write_pair[63:0]),
-      .rdata (bank_rdata[b])
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_ce <= 1'b0;
+      end else begin
+        pair_ce <= pair_read || pair_write;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_we <= !pair_read;
+      pair_addr <= pair_read ? read_address[8:1] : write_address[8:1];
+    end
+
+    masan_clock_gate u_wdata_gate (
+      .clk     (clk),
+      .enable  (pair_write),
+      .scan_en (scan_en),
+      .gclk    (pair_data_clk)
     );
+
+    always_ff @(posedge pair_data_clk) begin
+      pair_wdata <= write_pair;
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_bank
+      masan_sram_1p u_bank (
+        .clk   (clk),
+        .ce    (pair_ce),
+        .we    (pair_we),
+        .addr  (pair_addr),
+        .wdata (pair_wdata[64*half +: 64]),
+        .rdata (bank_rdata[2*pair + half])
+      );
+    end
   end
 
   // POINTERS
@@ -153,65 +191,91 @@ module masan_trace_ring (
     end
   end
 
-  // READ STAGE
-  logic       read_valid_q;
-  logic       read_bank_q;
-  logic [1:0] read_domain_q;
-  logic       read_replay_q;
+  // READ STAGES
+  // Stage a holds a read while the pair registers present it, stage b while
+  // its data leaves the banks
+  logic       read_valid_a;
+  logic       read_bank_a;
+  logic [1:0] read_domain_a;
+  logic       read_replay_a;
+  logic       read_valid_b;
+  logic       read_bank_b;
+  logic [1:0] read_domain_b;
+  logic       read_replay_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid_q <= 1'b0;
-      read_bank_q <= 1'b0;
-      read_domain_q <= '0;
-      read_replay_q <= 1'b0;
+      read_valid_a <= 1'b0;
+      read_valid_b <= 1'b0;
       last_steer <= 2'd2;
     end else begin
-      read_valid_q <= read_issue;
-      read_bank_q <= read_address[0];
-      read_domain_q <= read_domain;
-      read_replay_q <= replay;
+      read_valid_a <= read_issue;
+      read_valid_b <= read_valid_a;
       if (steer_read) begin
         last_steer <= steer_domain;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    read_bank_a <= read_address[0];
+    read_domain_a <= read_domain;
+    read_replay_a <= replay;
+    read_bank_b <= read_bank_a;
+    read_domain_b <= read_domain_a;
+    read_replay_b <= read_replay_a;
+  end
+
   // PAIR SELECT
   // The macro output, pair select and steering share one cycle. Steering
   // follows the segment the pair came from, never its tag.
   logic [127:0] read_pair;
-  assign read_pair = read_bank_q ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+  logic         spill_load;
+  logic         spill_clk;
+
+  assign read_pair = read_bank_b ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+  assign spill_load = read_valid_b && !read_replay_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_data_valid <= 1'b0;
-      spill_data <= '0;
     end else begin
-      spill_data_valid <= read_valid_q && !read_replay_q;
-      if (read_valid_q && !read_replay_q) begin
-        spill_data <= read_pair;
-      end
+      spill_data_valid <= spill_load;
     end
   end
 
+  masan_clock_gate u_spill_gate (
+    .clk     (clk),
+    .enable  (spill_load),
+    .scan_en (scan_en),
+    .gclk    (spill_clk)
+  );
+
+  always_ff @(posedge spill_clk) begin
+    spill_data <= read_pair;
+  end
+
   // STEERING BUFFERS
-  logic [2:0][1:0][127:0] steer_pair;
-  logic [2:0]             steer_head;
-  logic [2:0]             steer_tail;
-  logic [2:0]             steer_half;
-  logic [2:0]             word_valid;
-  logic [2:0][63:0]       word_out;
-  logic [2:0]             word_taken;
+  // Two pair slots a domain. The first word of the head pair is passed on
+  // from its slot and the second from a word register, which frees the slot
+  // a cycle early and keeps one word a cycle flowing past the read latency.
+  logic [2:0]       word_valid;
+  logic [2:0][63:0] word_out;
+  logic [2:0]       word_taken;
 
   for (genvar d = 0; d < 3; d++) begin : g_steer
-    logic [127:0] head_pair;
-    logic         arrive;
-    logic         release_pair;
-    logic [23:0]  released;              // pairs passed on since the arm
-    logic         end_sent;
-    logic         end_due;
-    logic [63:0]  end_word;
+    logic [1:0][127:0] slot_pair;
+    logic              steer_head;
+    logic              steer_tail;
+    logic              second_valid;     // the second word of the last pair waits
+    logic [63:0]       second_word;
+    logic              arrive;
+    logic              first_taken;
+    logic              second_taken;
+    logic [23:0]       released;         // pairs passed on since the arm
+    logic              end_sent;
+    logic              end_due;
+    logic [63:0]       end_word;
 
     // END OF DATA
     // One ERROR marker (payload bit 2, delta 1) follows the last recorded
@@ -228,51 +292,80 @@ module masan_trace_ring (
         released <= '0;
         end_sent <= 1'b0;
       end else begin
-        if (release_pair) begin
+        if (second_taken) begin
           released <= released + 24'd1;
         end
-        if (word_taken[d] && (steer_count[d] == 2'd0)) begin
+        if (word_taken[d] && !second_valid && (steer_count[d] == 2'd0)) begin
           end_sent <= 1'b1;
         end
       end
     end
 
     // WORD SERIALIZER
-    assign head_pair = steer_pair[d][steer_head[d]];
-    assign word_valid[d] = steer_enable && ((steer_count[d] != 2'd0) || end_due);
-    assign word_out[d] = (steer_count[d] == 2'd0) ? end_word
-                       : steer_half[d] ? head_pair[127:64] : head_pair[63:0];
-    assign arrive = read_valid_q && read_replay_q && (read_domain_q == 2'(d));
-    assign release_pair = word_taken[d] && steer_half[d] && (steer_count[d] != 2'd0);
+    assign arrive = read_valid_b && read_replay_b && (read_domain_b == 2'(d));
+    assign word_valid[d] = steer_enable && (second_valid || (steer_count[d] != 2'd0) || end_due);
+    assign word_out[d] = second_valid ? second_word
+                       : (steer_count[d] != 2'd0) ? slot_pair[steer_head][63:0]
+                       : end_word;
+    assign second_taken = word_taken[d] && second_valid;
+    assign first_taken = word_taken[d] && !second_valid && (steer_count[d] != 2'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_n || arm) begin
         steer_count[d] <= '0;
         steer_pending[d] <= 1'b0;
-        steer_head[d] <= 1'b0;
-        steer_tail[d] <= 1'b0;
-        steer_half[d] <= 1'b0;
+        steer_landing[d] <= 1'b0;
+        steer_head <= 1'b0;
+        steer_tail <= 1'b0;
+        second_valid <= 1'b0;
       end else begin
         steer_pending[d] <= steer_read && (steer_domain == 2'(d));
-        steer_count[d] <= steer_count[d] + {1'b0, arrive} - {1'b0, release_pair};
+        steer_landing[d] <= steer_pending[d];
+        steer_count[d] <= steer_count[d] + {1'b0, arrive} - {1'b0, first_taken};
         if (arrive) begin
-          steer_tail[d] <= !steer_tail[d];
+          steer_tail <= !steer_tail;
         end
-        if (word_taken[d] && (steer_count[d] != 2'd0)) begin
-          steer_half[d] <= !steer_half[d];
+        if (first_taken) begin
+          steer_head <= !steer_head;
         end
-        if (release_pair) begin
-          steer_head[d] <= !steer_head[d];
+        if (first_taken) begin
+          second_valid <= 1'b1;
+        end else if (second_taken) begin
+          second_valid <= 1'b0;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        steer_pair[d] <= '0;
-      end else if (arrive) begin
-        steer_pair[d][steer_tail[d]] <= read_pair;
+    // Slots and the word register have no reset and load through clock gates
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic         slot_clk;
+      logic [127:0] pair;
+
+      masan_clock_gate u_slot_gate (
+        .clk     (clk),
+        .enable  (arrive && (steer_tail == 1'(slot))),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        pair <= read_pair;
       end
+
+      assign slot_pair[slot] = pair;
+    end
+
+    logic second_clk;
+
+    masan_clock_gate u_second_gate (
+      .clk     (clk),
+      .enable  (first_taken),
+      .scan_en (scan_en),
+      .gclk    (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_word <= slot_pair[steer_head][127:64];
     end
   end
 
