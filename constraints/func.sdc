@@ -120,12 +120,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks rclk]
 
 # RESETS
-# Each reset pin is timed from its own clock like a register input, and the
-# bound below replaces that budget on every path.
+# Each reset pin is referred to its own clock with no budget of its own. The
+# bound below limits every path from it, and an input delay would count
+# against that bound (4 ns of rclk alone would exceed it).
 foreach {reset clock} {mrst_n mclk crst_n cclk nrst_n nclk rrst_n rclk} {
   set outside [at_mean_arrival $clock]
-  set period [get_property [get_clocks $clock] period]
-  set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports $reset]
+  set_input_delay {*}$outside -max 0 [get_ports $reset]
   set_input_delay {*}$outside -min 0 [get_ports $reset]
 }
 set reset_ports [get_ports {mrst_n crst_n nrst_n rrst_n}]

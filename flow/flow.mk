@@ -21,9 +21,10 @@ CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
 
 .PHONY: synth floorplan place early route final check-floorplan test-check-floorplan test-check-stage placed-image
 
-# SLVT stays out of synthesis and is left to timing repair.
+# Logic is mapped to LVT only. Flops come out RVT from the scan swap, and
+# SLVT is left to timing repair.
 synth:
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL' synth
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL' synth
 
 floorplan: synth
 	$(ORFS) $(AFTER_SYNTH) floorplan

@@ -134,10 +134,13 @@ set gap_x1 [lindex $bank_x 2]
 create_blockage -soft -region [list $gap_x0 $bank_y $gap_x1 [expr {$bank_y + $bank_height}]]
 
 # BANK PAIR REGIONS
-# Cells that drive the pins of one pair only (address, write data and
-# enables, through any buffers) and registers that take the read data of one
-# pair only are kept in its channel.
-proc driver_behind {net} {
+# Registers that drive the pins of one pair only (address, write data and
+# enables, through buffers) and registers that take the read data of one
+# pair only are fenced into its channel. Combinational cells stay out: the
+# placer pulls a fenced gate against the channel edge toward its inputs, and
+# a handful of them stall the region's overflow, which it reports as
+# divergence (GPL-0307).
+proc register_behind {net} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -148,21 +151,24 @@ proc driver_behind {net} {
     if {[$master isBlock]} {
       return ""
     }
+    if {[$master isSequential]} {
+      return $inst
+    }
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         lappend inputs $iterm
       }
     }
-    if {[$master isSequential] || [llength $inputs] != 1} {
-      return $inst
+    if {[llength $inputs] != 1} {
+      return ""
     }
     set net [[lindex $inputs 0] getNet]
   }
   return ""
 }
 
-proc flops_ahead {net} {
+proc registers_ahead {net} {
   set found {}
   set frontier [list $net]
   for {set depth 0} {$depth < 2} {incr depth} {
@@ -200,29 +206,40 @@ foreach inst $banks pair {0 0 1 1} {
       continue
     }
     if {[$iterm isInputSignal]} {
-      set flops [driver_behind $net]
+      set registers [register_behind $net]
     } else {
-      set flops [flops_ahead $net]
+      set registers [registers_ahead $net]
     }
-    foreach flop $flops {
-      lappend pair_of([$flop getName]) $pair
+    foreach register $registers {
+      lappend pair_of([$register getName]) $pair
     }
   }
 }
 
+# The fence follows the rows that the tap step leaves in the channel, which
+# start one row halo from each bank.
+set site_width 0.054
 foreach pair {0 1} {
+  set members {}
+  foreach name [array names pair_of] {
+    if {[lsort -unique $pair_of($name)] eq $pair} {
+      lappend members [$block findInst $name]
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::warn FLW 904 "Bank pair $pair has no registers of its own, so its channel gets no region."
+    continue
+  }
   set x0 [expr {[lindex $bank_x [expr {2 * $pair}]] + $bank_width + $halo}]
   set x1 [expr {[lindex $bank_x [expr {2 * $pair + 1}]] - $halo}]
+  set x0 [expr {$core_x0 + ceil(($x0 - $core_x0) / $site_width) * $site_width}]
+  set x1 [expr {$core_x0 + floor(($x1 - $core_x0) / $site_width) * $site_width}]
   set region [odb::dbRegion_create $block "bank_pair_$pair"]
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($bank_y * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round(($bank_y + $bank_height) * $dbu)}]
   set group [odb::dbGroup_create $region "bank_pair_$pair"]
-  set members 0
-  foreach name [array names pair_of] {
-    if {[lsort -unique $pair_of($name)] eq $pair} {
-      $group addInst [$block findInst $name]
-      incr members
-    }
+  foreach inst $members {
+    $group addInst $inst
   }
-  puts "Bank pair $pair: $members cells in its channel region"
+  puts "Bank pair $pair: [llength $members] registers in its channel region"
 }
