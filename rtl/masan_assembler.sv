@@ -276,7 +276,6 @@ module masan_assembler #(
     end
   end
 
-  // The word and the START_HI payload are read only beside their valid bits
   always_ff @(posedge clk) begin
     obs_word <= word_data;
     if (word_hi) begin
@@ -332,8 +331,7 @@ module masan_assembler #(
     end
   end
 
-  // Queue entries have no reset and load through clock gates, because the
-  // count tells which of them hold words
+  // Gated entries, no reset
   logic head_load;
   logic tail_load;
   logic head_clk;
@@ -396,7 +394,6 @@ module masan_assembler #(
     end
   end
 
-  // The pushed word is read by the FIFO or skid buffer only with push
   masan_clock_gate u_push_gate (
     .clk     (clk),
     .enable  (queue_pop),
@@ -497,8 +494,8 @@ module masan_assembler #(
   end
 
   // EVENT AND STALL COUNTS
-  // Each count is two 16-bit halves. The upper half steps on the wrap of the lower one, which a registered
-  // all-ones flag announces a step ahead, so no carry runs through all 32 bits in one cycle.
+  // The upper half steps on a registered flag that the lower half is all ones, so no carry runs through 32 bits
+  // in one cycle.
   logic count_reset;
   logic event_step;
   logic event_low_full;

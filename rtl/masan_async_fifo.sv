@@ -215,8 +215,7 @@ module masan_async_fifo (
     end
   end
 
-  // Output entries have no reset and load through clock gates, because
-  // the count tells which of them hold words
+  // Gated output entries, no reset
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     logic        entry_clk;
     logic [63:0] entry;

@@ -381,10 +381,9 @@ module masan_axi_manager (
     end
   end
 
-  // A landed beat leaves the reservation a cycle after it is written into
-  // the segment, which keeps the R handshake out of the reservation adder.
-  // The sum of count and reservation is one too high for that cycle, which
-  // can only hold a burst back.
+  // A landed beat leaves the reservation a cycle late, which keeps the R
+  // handshake out of the adder. The reservation is one too high for that
+  // cycle, which can only hold a burst back.
   for (genvar d = 0; d < 3; d++) begin : g_fill
     logic issued;
     logic landed;

@@ -71,8 +71,6 @@ module masan_axi_queue #(
   end
 
   // PAYLOAD
-  // Entries and the head have no reset, because out_valid and the count
-  // tell which of them hold data
   logic [STORE-1:0][WIDTH-1:0] store;
   logic                        head_clk;
 

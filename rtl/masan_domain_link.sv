@@ -66,11 +66,9 @@ module masan_domain_link (
   );
 
   // ARM ECHO
-  // The domain returns its arm level a cycle after it has cleared its
-  // status for the new run. From an arm until that echo rises, mclk reads
-  // the status as zero, so no level left from the last run counts in this
-  // one. The status bits change a domain cycle ahead of the echo, so they
-  // have crossed by the cycle after the echo is seen.
+  // From an arm until the domain's echo rises, the status reads as zero, so
+  // no level left from the last run counts in this one. The domain clears
+  // its status a cycle before it raises the echo.
   logic armed_d;
   logic echo;
   logic echo_m;

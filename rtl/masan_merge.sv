@@ -48,8 +48,7 @@ module masan_merge (
   localparam logic [3:0] KIND_PAD      = 4'd5;
 
   // MEM SKID BUFFER
-  // Entries have no reset and load through their own clock gate, because
-  // an entry is always written before the head reaches it.
+  // Gated entries without reset. An entry is written before the head reaches it.
   localparam int SKID = 24;
 
   logic [SKID-1:0][63:0] skid_word;
@@ -104,7 +103,7 @@ module masan_merge (
     assign skid_select[i] = (skid_head == 5'(i));
   end
 
-  // Head read as an AND-OR over the decoded head
+  // Head read as AND-OR
   always_comb begin
     mem_word = '0;
     for (int i = 0; i < SKID; i++) begin

@@ -112,8 +112,6 @@ module masan_reg_port (
     end
   end
 
-  // The fields are read only beside access, and the read data only once
-  // the acknowledge has crossed
   always_ff @(posedge mclk) begin
     if (start) begin
       access_we <= we_q;

@@ -1,6 +1,6 @@
 // Deterministic-replay engine for 32 clock-domain crossings.
 module masan_rpe #(
-  parameter int SCHED_DEPTH = 8
+  parameter int SCHED_DEPTH = 4
 ) (
   // CLOCKS AND RESETS
   input  logic         mclk,

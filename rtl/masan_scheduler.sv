@@ -267,8 +267,7 @@ module masan_scheduler #(
   end
 
   // QUEUE
-  // Slots have no reset and load through their own clock gate. A slot is
-  // read only after it has been written.
+  // Gated slots without reset
   entry_t [SCHED_DEPTH-1:0] slots;
   pointer_t                 write_slot;
   pointer_t                 read_slot;
@@ -371,8 +370,7 @@ module masan_scheduler #(
   assign queue_pop = third_take;
   assign forced_plus_next = add_lanes(forced, next_entry.advance);
 
-  // Stage payloads have no reset, because each is loaded before its valid
-  // bit rises, and load through clock gates
+  // Gated stage payloads, no reset
   logic third_clk;
   logic next_clk;
   logic next_target_load;
@@ -492,9 +490,9 @@ module masan_scheduler #(
 
   // READINESS
   // Checked one word ahead against the live pointers of the previous cycle, which only errs towards a stall.
-  // Both compares take their operands by the started flop alone, so the live pointers and the decision only
-  // meet in the last mux. Before the start the first compare checks the START pointers and the second the
-  // head word, after it the first checks the head word and the second the word after it.
+  // The operands are chosen by the started flop alone, so the decision meets the compares only in the last
+  // mux. Before the start the compares take the START pointers and the head word, after it the head word and
+  // the word after it.
   logic [FORCE_BITS-1:0] first_target;
   logic [LANES-1:0]      first_moving;
   logic                  first_passed;

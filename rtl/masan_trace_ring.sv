@@ -336,7 +336,7 @@ module masan_trace_ring (
       end
     end
 
-    // Slots and the word register have no reset and load through clock gates
+    // Gated slots and word register, no reset
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
       logic         slot_clk;
       logic [127:0] pair;

@@ -1,4 +1,3 @@
-// Self-checking top-level testbench of the replay engine.
 module masan_rpe_tb;
   import masan_tb_pkg::*;
 
@@ -480,7 +479,8 @@ module masan_rpe_tb;
     @(negedge rclk);
     reg_we = write;
     reg_addr = address;
-    reg_wdata = data;
+    // A read drives random write data, which the block must ignore.
+    reg_wdata = write ? data : $urandom();
     @(negedge rclk);
     reg_req = 1'b1;
     last_request_time = $realtime;
@@ -539,7 +539,7 @@ module masan_rpe_tb;
   logic [31:0] region_base [3] = '{32'h0000, 32'h1000, 32'h2000};
   int          region_len [3] = '{4096, 4096, 4096};
   int          seg_size [3] = '{12, 10, 10};
-  int          watermark [3] = '{16, 16, 14};
+  int          watermark [3] = '{16, 16, 16};
   int          recorded_len [3] = '{0, 0, 0};
 
   task automatic do_write_config(input bit with_recorded_len);
@@ -563,7 +563,7 @@ module masan_rpe_tb;
       region_len[d] = 4096;
     end
     seg_size = '{12, 10, 10};
-    watermark = '{16, 16, 14};
+    watermark = '{16, 16, 16};
   endfunction
 
   // DOMAIN MODEL ACCESS
@@ -682,6 +682,7 @@ module masan_rpe_tb;
   int          ref_cycle [$];
   int          ref_clock [$];
   int          ref_type [$];
+  int          ref_note [$];
   bit          log_stall [$];
   bit          log_match [$];
   bit          log_force [$];
@@ -701,6 +702,7 @@ module masan_rpe_tb;
         ref_cycle = cpu.ref_cycle;
         ref_clock = cpu.ref_clock;
         ref_type = cpu.ref_type;
+        ref_note = cpu.ref_note;
         log_stall = cpu.log_stall;
         log_match = cpu.log_match;
         log_force = cpu.log_force;
@@ -716,6 +718,7 @@ module masan_rpe_tb;
         ref_cycle = noc.ref_cycle;
         ref_clock = noc.ref_clock;
         ref_type = noc.ref_type;
+        ref_note = noc.ref_note;
         log_stall = noc.log_stall;
         log_match = noc.log_match;
         log_force = noc.log_force;
@@ -731,6 +734,7 @@ module masan_rpe_tb;
         ref_cycle = mem.ref_cycle;
         ref_clock = mem.ref_clock;
         ref_type = mem.ref_type;
+        ref_note = mem.ref_note;
         log_stall = mem.log_stall;
         log_match = mem.log_match;
         log_force = mem.log_force;
@@ -747,6 +751,9 @@ module masan_rpe_tb;
     for (int d = 0; d < 3; d++) begin
       set_launch(d, 0);
     end
+    cpu_vector.launch = 0;
+    noc_vector.launch = 0;
+    mem_vector.launch = 0;
     #(0.9 + $urandom_range(900, 0) / 1000.0);
     mrst_n = 1'b0;
     crst_n = 1'b0;
@@ -766,14 +773,14 @@ module masan_rpe_tb;
   endtask
 
   // RECORD
+  realtime record_began = 0.0;
+  realtime record_span = 0.0;            // first start to the stop request of the last record
   realtime stop_request_time = 0.0;
   realtime stop_ack_time = 0.0;
   realtime launch_time [3] = '{0.0, 0.0, 0.0};
   int      close_cycle [3] = '{0, 0, 0};
   int      close_kind [3] = '{0, 0, 0};
   int      prefix_words [3] = '{0, 0, 0};
-  int      stall_faults = 0;
-  int      most_pre_words = 0;
 
   task automatic arm(input logic [31:0] ctrl);
     axi.clear_counts();
@@ -789,6 +796,7 @@ module masan_rpe_tb;
   endtask
 
   task automatic launch_in_order(input int first, input int second, input int third, input real gap_ns);
+    record_began = $realtime;
     launch(first);
     #(gap_ns + $urandom_range(1000, 0) / 1000.0);
     launch(second);
@@ -810,8 +818,16 @@ module masan_rpe_tb;
     end
   endtask
 
+  // Replay waits on every crossing five cycles longer than record did, so a domain can replay well behind
+  // the record's pace. The tail gives the slowest domain time to finish before the first STOP ends replay.
+  task automatic quiet_tail(input int extra, input real timeout_ns);
+    wait_quiet(extra, timeout_ns);
+    #(($realtime - record_began) * 1.5);
+  endtask
+
   task automatic do_request_stop();
     logic [31:0] ignored;
+    record_span = $realtime - record_began;
     reg_access(1'b1, REG_CTRL, CTRL_STOP, ignored);
     stop_request_time = last_request_time;
     stop_ack_time = last_ack_time;
@@ -869,6 +885,8 @@ module masan_rpe_tb;
     int kind;
     int first_pad;
     int after_ack;
+    int stall_faults;
+    int most_pre_words;
     string name;
 
     name = $sformatf("record of domain %0d", d);
@@ -893,20 +911,16 @@ module masan_rpe_tb;
 
     // WORDS UP TO THE CLOSING MARKER
     count = compare_prefix(d, words, mismatch);
-    case (d)
-      0: begin
-        stall_faults = cpu.stall_faults;
-        most_pre_words = cpu.most_pre_words;
+    stall_faults = 0;
+    most_pre_words = 0;
+    for (int j = 0; j < count && j < ref_type.size(); j++) begin
+      if (ref_type[j] == 1 && ref_note[j] != 0) begin
+        stall_faults++;
       end
-      1: begin
-        stall_faults = noc.stall_faults;
-        most_pre_words = noc.most_pre_words;
+      if (ref_type[j] == 2 && ref_note[j] > most_pre_words) begin
+        most_pre_words = ref_note[j];
       end
-      default: begin
-        stall_faults = mem.stall_faults;
-        most_pre_words = mem.most_pre_words;
-      end
-    endcase
+    end
     if (stall_faults > 0) begin
       fail($sformatf("%s: %0d stalls left more than 7 of movement for the next event word", name, stall_faults));
     end
@@ -947,6 +961,11 @@ module masan_rpe_tb;
     close_kind[d] = kind;
     marker_cycle = previous_cycle + int'(data[17:2]);
     close_cycle[d] = marker_cycle;
+    // A marker with delta 0 after an event or quiet word follows a word that the scheduler applies on the
+    // same domain cycle, so replay ends one cycle later. After a pre-advance word it ends on that cycle.
+    if (data[17:2] == '0 && count > 2 && ref_type[count - 1] != 2) begin
+      close_cycle[d] = marker_cycle + 1;
+    end
     if (kind != expected_kind) begin
       fail($sformatf("%s: word %0d is %s, expected closing marker kind %0d", name, count, word_text(data),
                      expected_kind));
@@ -1048,11 +1067,10 @@ module masan_rpe_tb;
     $display("%s domain %0d: %0d words, %0d events, %0d pre-advance, %0d quiet, %0d stalled cycles, EVENTS %0d STALLS %0d",
              what, d, prefix_words[d], recorded_events[d], recorded_pre[d], recorded_quiet[d], stalled, events,
              stalls);
-    // EVENTS may or may not count pre-advance and quiet words; the contract does not say.
-    if (int'(events) != recorded_events[d] &&
-        int'(events) != recorded_events[d] + recorded_pre[d] + recorded_quiet[d]) begin
-      fail($sformatf("%s domain %0d: EVENTS reads %0d, recorded %0d event words (%0d with pre-advance and quiet)",
-                     what, d, events, recorded_events[d], recorded_events[d] + recorded_pre[d] + recorded_quiet[d]));
+    // EVENTS counts event words alone, as replay counts the words it matches.
+    if (int'(events) != recorded_events[d]) begin
+      fail($sformatf("%s domain %0d: EVENTS reads %0d, recorded %0d event words", what, d, events,
+                     recorded_events[d]));
     end
     if (int'(stalls) < stalled_before || int'(stalls) > stalled) begin
       fail($sformatf("%s domain %0d: STALLS reads %0d, %0d cycles had the stall output high before the end, %0d in all",
@@ -1071,8 +1089,12 @@ module masan_rpe_tb;
   endtask
 
   // Polls STATUS until REPLAY_END, then lets every domain run past the end.
+  // The timeout grows with the record, which replay can take up to about three times as long to play.
   task automatic do_wait_replay_end(input real timeout_ns, output logic [31:0] status);
     realtime limit;
+    if (timeout_ns < 3.0 * record_span) begin
+      timeout_ns = 3.0 * record_span;
+    end
     limit = $realtime + timeout_ns;
     do begin
       reg_read(REG_STATUS, status);
@@ -1113,7 +1135,9 @@ module masan_rpe_tb;
   endtask
 
   // Forces stay on until the end and every output falls within eight cycles of it.
-  task automatic do_check_replay_end(input int d, input realtime end_at, input bit require_complete);
+  // No force may fall before the earliest end, and every output must be low eight cycles after end_at.
+  task automatic do_check_replay_end(input int d, input realtime earliest, input realtime end_at,
+                                     input bit require_complete);
     int fall;
     int last_high;
     int edges;
@@ -1138,8 +1162,8 @@ module masan_rpe_tb;
       fail($sformatf("replay domain %0d: no domain cycle ran", d));
       return;
     end
-    if (fall >= 0 && end_at >= 0.0 && log_time[cycle_clock[fall]] < end_at) begin
-      fail($sformatf("replay domain %0d: force_en fell at cycle %0d, before the end at %0t", d, fall, end_at));
+    if (fall >= 0 && earliest >= 0.0 && log_time[cycle_clock[fall]] < earliest) begin
+      fail($sformatf("replay domain %0d: force_en fell at cycle %0d, before the end at %0t", d, fall, earliest));
     end
     if (fall < 0) begin
       fail($sformatf("replay domain %0d: force_en never fell", d));
@@ -1185,19 +1209,48 @@ module masan_rpe_tb;
   real record_rate = 0.0;
   real replay_rate = 0.0;
 
+  // At each rise of a domain's stall output its record FIFO holds about the same number of words, so the
+  // words assembled up to the rises grow as the words that the merge took. The rate is the least-squares
+  // slope over every rise in the window, which averages out the small differences between rises.
   task automatic do_measure_record(input realtime from_time, input realtime to_time);
+    int j;
     int words;
-    words = 0;
+    int points;
+    real sum_t;
+    real sum_w;
+    real sum_tt;
+    real sum_tw;
+    real t;
+    record_rate = 0.0;
     for (int d = 0; d < 3; d++) begin
       fetch(d, 0);
-      for (int j = 2; j < ref_data.size(); j++) begin
-        if (ref_clock[j] < log_time.size() && log_time[ref_clock[j]] >= from_time &&
-            log_time[ref_clock[j]] < to_time) begin
+      j = 2;
+      words = 0;
+      points = 0;
+      sum_t = 0.0;
+      sum_w = 0.0;
+      sum_tt = 0.0;
+      sum_tw = 0.0;
+      for (int k = 1; k < log_time.size() && log_time[k] < to_time; k++) begin
+        while (j < ref_data.size() && ref_clock[j] < k) begin
+          j++;
           words++;
         end
+        if (log_stall[k] && !log_stall[k - 1] && log_time[k] >= from_time) begin
+          t = (log_time[k] - from_time) / mclk_period;
+          points++;
+          sum_t += t;
+          sum_w += words;
+          sum_tt += t * t;
+          sum_tw += t * words;
+        end
       end
+      if (points < 20) begin
+        fail($sformatf("workload: domain %0d has %0d record stalls in the window, too few to measure", d, points));
+        continue;
+      end
+      record_rate += (points * sum_tw - sum_t * sum_w) / (points * sum_tt - sum_t * sum_t);
     end
-    record_rate = words / ((to_time - from_time) / mclk_period);
   endtask
 
   task automatic do_measure_replay(input realtime from_time, input realtime to_time);
@@ -1236,6 +1289,7 @@ module masan_rpe_tb;
   localparam int OP_STALL_HISTOGRAM = 16;
   localparam int OP_EVENT_ON_CYCLE_ONE = 17;
   localparam int OP_REFERENCE_CYCLE = 18;
+  localparam int OP_CHECK_REPLAY_COUNTERS = 19;
 
   int          job_requests = 0;
   int          job_served = 0;
@@ -1280,7 +1334,7 @@ module masan_rpe_tb;
         OP_CHECK_COUNTERS: do_check_record_counters(job_a, job_text);
         OP_WAIT_REPLAY_END: do_wait_replay_end(job_t0, job_status);
         OP_FIND_END_TIME: do_find_end_time();
-        OP_CHECK_REPLAY_END: do_check_replay_end(job_a, job_t0, job_b != 0);
+        OP_CHECK_REPLAY_END: do_check_replay_end(job_a, job_t0, job_t1, job_b != 0);
         OP_MEASURE_RECORD: do_measure_record(job_t0, job_t1);
         OP_MEASURE_REPLAY: do_measure_replay(job_t0, job_t1);
         OP_CHECK_ALL_RECORDS: do_check_all_records(job_text);
@@ -1290,6 +1344,7 @@ module masan_rpe_tb;
         OP_STALL_HISTOGRAM: do_stall_histogram();
         OP_EVENT_ON_CYCLE_ONE: do_event_on_cycle_one(job_result);
         OP_REFERENCE_CYCLE: do_reference_cycle(job_a, job_b, job_result);
+        OP_CHECK_REPLAY_COUNTERS: do_check_replay_counters();
         default: fail($sformatf("unknown server request %0d", job_op));
       endcase
       job_served = job_requests;
@@ -1335,7 +1390,11 @@ module masan_rpe_tb;
   endtask
 
   task automatic check_replay_end(input int d, input realtime end_at, input bit require_complete);
-    job(OP_CHECK_REPLAY_END, d, int'(require_complete), 0, 0, '0, end_at, 0.0, "");
+    job(OP_CHECK_REPLAY_END, d, int'(require_complete), 0, 0, '0, end_at, end_at, "");
+  endtask
+
+  task automatic check_replay_end_after(input int d, input realtime earliest, input realtime end_at);
+    job(OP_CHECK_REPLAY_END, d, 0, 0, 0, '0, earliest, end_at, "");
   endtask
 
   task automatic measure_record(input realtime from_time, input realtime to_time);
@@ -1356,6 +1415,10 @@ module masan_rpe_tb;
 
   task automatic check_reset_values(input logic [9:0] skip);
     job(OP_CHECK_RESET_VALUES, 0, 0, 0, 0, 32'(skip), 0.0, 0.0, "");
+  endtask
+
+  task automatic check_replay_counters();
+    job(OP_CHECK_REPLAY_COUNTERS, 0, 0, 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic stalled_cycles(input int d, output int count);
@@ -1386,7 +1449,8 @@ module masan_rpe_tb;
     end
   endtask
 
-  // Stall runs in replay that end in a matched domain cycle.
+  // Stall runs in replay that end in a matched domain cycle followed at once by another match, which is an
+  // event with delta 1.
   task automatic do_stall_histogram();
     int run_length;
     for (int i = 0; i < 8; i++) begin
@@ -1395,11 +1459,11 @@ module masan_rpe_tb;
     for (int d = 0; d < 3; d++) begin
       fetch(d, 0);
       run_length = 0;
-      for (int k = 0; k < log_stall.size(); k++) begin
+      for (int k = 0; k + 1 < log_stall.size(); k++) begin
         if (log_stall[k]) begin
           run_length++;
         end else begin
-          if (run_length > 0 && log_match[k] && log_force[k]) begin
+          if (run_length > 0 && log_match[k] && log_force[k] && !log_stall[k + 1] && log_match[k + 1]) begin
             histogram[run_length > 7 ? 7 : run_length]++;
           end
           run_length = 0;
@@ -1432,6 +1496,18 @@ module masan_rpe_tb;
     write_config(0);
   endtask
 
+  // The SoC restarts its domain logic for the next run, and the block keeps whatever state a reset alone
+  // left in it.
+  task automatic restart_domains();
+    set_model_reset(1);
+    for (int d = 0; d < 3; d++) begin
+      set_launch(d, 0);
+    end
+    #20.0;
+    set_model_reset(0);
+    write_config(0);
+  endtask
+
   // A record whose traffic stops well before STOP, so that replay can apply every event.
   task automatic record_quiet_tail(input logic [31:0] seed, input int write_prob, input int read_prob,
                                    input real traffic_ns, input int order [3], input real gap_ns);
@@ -1440,7 +1516,7 @@ module masan_rpe_tb;
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
     launch_in_order(order[0], order[1], order[2], gap_ns);
-    wait_quiet(400, traffic_ns * 6.0 + 20000.0);
+    quiet_tail(400, traffic_ns * 6.0 + 20000.0);
     request_stop();
     wait_disarmed(5000.0, "record");
     read_recorded_len();
@@ -1465,32 +1541,138 @@ module masan_rpe_tb;
     #500.0;
     launch_in_order(order[0], order[1], order[2], gap_ns);
     wait_replay_end(timeout_ns, status);
+    wait_disarmed(2000.0, "replay");
+    reg_expect(REG_STATUS, 32'h38, 32'h3f, "STATUS once replay has ended");
+    check_replay_counters();
   endtask
 
+  // Counter registers after a replay: EVENTS counts the applied event words and STALLS the stalled cycles.
+  task automatic do_check_replay_counters();
+    logic [31:0] events;
+    logic [31:0] stalls;
+    int matched;
+    int stalled;
+    int stalled_before;
+    for (int d = 0; d < 3; d++) begin
+      fetch(d, 0);
+      case (d)
+        0: matched = cpu.matched;
+        1: matched = noc.matched;
+        default: matched = mem.matched;
+      endcase
+      stalled = 0;
+      stalled_before = 0;
+      for (int k = 0; k < log_stall.size(); k++) begin
+        stalled += int'(log_stall[k]);
+        if (log_force[k]) begin
+          stalled_before += int'(log_stall[k]);
+        end
+      end
+      reg_read(REG_EVENTS + 10'(d), events);
+      reg_read(REG_STALLS + 10'(d), stalls);
+      if (int'(events) != matched) begin
+        fail($sformatf("replay domain %0d: EVENTS reads %0d, %0d events were matched", d, events, matched));
+      end
+      if (int'(stalls) < stalled_before || int'(stalls) > stalled) begin
+        fail($sformatf("replay domain %0d: STALLS reads %0d, %0d to %0d cycles were stalled", d, stalls,
+                       stalled_before, stalled));
+      end
+    end
+  endtask
+
+  // Domains that reach their closing markers within a few cycles of each other meet in mclk in the order of
+  // their crossings, so STATUS may name any of them. The named one applied every event before its marker.
   task automatic do_check_replay_all(input bit require_complete, input logic [31:0] status, input int cause);
+    int named;
+    realtime named_time;
     do_find_end_time();
     if (end_domain < 0) begin
       fail("replay: no domain reached its closing marker with its forces on");
+      return;
+    end
+    named = int'(status[8:7]);
+    named_time = -1.0;
+    if (named < 3) begin
+      fetch(named, 0);
+      named_time = reach_time(named);
+    end
+    if (named_time < 0.0 || named_time > end_time + 6.0) begin
+      named = end_domain;
+      named_time = end_time;
     end
     for (int d = 0; d < 3; d++) begin
-      do_check_replay_end(d, end_time, require_complete);
+      do_check_replay_end(d, end_time, named_time, require_complete || d == named);
     end
-    check_replay_status(status, end_domain, cause);
+    check_replay_status(status, named, cause);
   endtask
 
   // TESTS
   string test_name = "record";
-  real   watchdog_ns = 200000.0;
+  real   watchdog_ns = 150000.0;
 
+  // The vectors hold a quiet stretch of 65,735 domain cycles, once in record and once in replay.
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "vectors") begin
+      watchdog_ns = 400000.0;
+    end
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running at %0t", test_name, $realtime));
     finish_run();
   end
 
+  // Every register after reset, written and read back, with the writes that must be ignored.
+  task automatic register_check();
+    logic [31:0] pattern;
+    start_soc();
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    for (int d = 0; d < 3; d++) begin
+      pattern = 32'hA5C3_0F00 ^ (32'(d) << 20) ^ 32'(d * 37);
+      reg_write(REG_REGION_BASE + 10'(d), pattern);
+      reg_write(REG_REGION_LEN + 10'(d), ~pattern);
+      reg_write(REG_RECORDED_LEN + 10'(d), pattern ^ 32'h5555);
+      reg_write(REG_SEG_SIZE + 10'(d), 32'(d + 5));
+      reg_write(REG_WATERMARK + 10'(d), 32'(d * 9 + 40));
+      reg_write(REG_EVENTS + 10'(d), pattern);
+      reg_write(REG_STALLS + 10'(d), pattern);
+    end
+    // Each register is read twice, so that a read that disturbed it shows in the second.
+    for (int k = 0; k < 6; k++) begin
+      automatic int d = k % 3;
+      pattern = 32'hA5C3_0F00 ^ (32'(d) << 20) ^ 32'(d * 37);
+      reg_expect(REG_REGION_BASE + 10'(d), pattern, 32'hffff_ffff, "REGION_BASE written");
+      reg_expect(REG_REGION_LEN + 10'(d), ~pattern, 32'h000f_ffff, "REGION_LEN written");
+      reg_expect(REG_RECORDED_LEN + 10'(d), pattern ^ 32'h5555, 32'h000f_ffff, "RECORDED_LEN written");
+      reg_expect(REG_SEG_SIZE + 10'(d), 32'(d + 5), 32'h3f, "SEG_SIZE written");
+      reg_expect(REG_WATERMARK + 10'(d), 32'(d * 9 + 40), 32'h7f, "WATERMARK written");
+      reg_expect(REG_EVENTS + 10'(d), 32'h0, 32'hffff_ffff, "EVENTS after a write");
+      reg_expect(REG_STALLS + 10'(d), 32'h0, 32'hffff_ffff, "STALLS after a write");
+    end
+    reg_write(10'h003, 32'hffff_ffff);
+    reg_expect(10'h003, 32'h0, 32'hffff_ffff, "unused address 0x003");
+    reg_write(10'h3ff, 32'hffff_ffff);
+    reg_expect(10'h3ff, 32'h0, 32'hffff_ffff, "unused address 0x3ff");
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_expect(REG_STATUS, 32'h0, 32'hffff_ffff, "STATUS after writing ones");
+    reg_write(REG_CTRL, CTRL_REC_ARM | CTRL_REP_ARM);
+    reg_expect(REG_CTRL, 32'h0, 32'hf, "CTRL after arming record and replay together");
+
+    // Segments of 12, 12 and 10 bursts exceed the ring, so the arm is refused.
+    reg_write(REG_SEG_SIZE, 32'd12);
+    reg_write(REG_SEG_SIZE + 10'd1, 32'd12);
+    reg_write(REG_SEG_SIZE + 10'd2, 32'd10);
+    reg_write(REG_CTRL, CTRL_REC_ARM);
+    reg_expect(REG_CTRL, 32'h0, 32'hf, "CTRL after a refused arm");
+    reg_expect(REG_STATUS, 32'h2000_0000, 32'hffff_ffff, "STATUS after a refused arm");
+    reg_write(REG_STATUS, 32'h2000_0000);
+    reg_expect(REG_STATUS, 32'h0, 32'hffff_ffff, "STATUS after clearing CONFIG_ERR");
+    write_config(1);
+  endtask
+
   task automatic test_record();
     logic [31:0] status;
+    register_check();
     record_quiet_tail(32'h5A17, 110, 150, 2500.0, '{0, 1, 2}, 3.1);
     check_all_records("record");
     reg_read(REG_STATUS, status);
@@ -1498,8 +1680,8 @@ module masan_rpe_tb;
       fail($sformatf("STATUS after record %h: expected every domain ended and no error", status));
     end
 
-    // STOP IN MID-TRAFFIC, HEAVIER LOAD
-    start_soc();
+    // STOP IN MID-TRAFFIC, HEAVIER LOAD, ARMED AGAIN WITHOUT A RESET
+    restart_domains();
     set_all_traffic(32'hC0FFEE, 200, 220, 1.0e9);
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
@@ -1533,6 +1715,9 @@ module masan_rpe_tb;
     check_replay_all(0, status, CAUSE_STOP);
   endtask
 
+  // Record with every queue end moving on every cycle it can, and DRAM refresh gaps. Replay plays the taps
+  // back ahead of the forces, so that the figure measures what the block delivers rather than how long the
+  // domains wait on each other's crossings.
   task automatic test_workload();
     logic [31:0] status;
     realtime first;
@@ -1544,21 +1729,27 @@ module masan_rpe_tb;
     arm(CTRL_REC_ARM);
     launch_in_order(0, 1, 2, 1.1);
     first = $realtime;
-    #8000.0;
+    #20000.0;
     request_stop();
     wait_disarmed(10000.0, "workload record");
     read_recorded_len();
     check_all_records("workload record");
-    measure_record(first + 1000.0, first + 7000.0);
+    measure_record(first + 2000.0, first + 19000.0);
 
-    replay_run('{1, 0, 2}, 2.9, 40000.0, status);
+    cpu.playback = 1;
+    noc.playback = 1;
+    mem.playback = 1;
+    replay_run('{1, 0, 2}, 2.9, 60000.0, status);
     check_replay_all(0, status, CAUSE_STOP);
     first = launch_time[2];
-    if (end_time - first < 3000.0) begin
+    if (end_time - first < 4000.0) begin
       fail($sformatf("workload replay ended after %0.0f ns, too short to measure", end_time - first));
     end else begin
       measure_replay(first + 1000.0, end_time - 500.0);
     end
+    cpu.playback = 0;
+    noc.playback = 0;
+    mem.playback = 0;
     $display("FIGURE record_events_per_cycle %0.3f", record_rate);
     $display("FIGURE replay_events_per_cycle %0.3f", replay_rate);
   endtask
@@ -1566,17 +1757,20 @@ module masan_rpe_tb;
   task automatic test_overload();
     logic [31:0] status;
     int pre;
+    int movement;
+    int errors_before;
     // A small cpu segment and a refresh gap hold the cpu domain in record stall while the noc fills its queues.
     start_soc();
+    errors_before = all_errors();
     seg_size[0] = 2;
     write_config(0);
     axi.gap_period = 2000;
     axi.gap_length = 300;
-    set_all_traffic(32'h0FF1CE, 256, 256, 5000.0);
+    set_all_traffic(32'h0FF1CE, 256, 256, 3500.0);
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
     launch_in_order(0, 1, 2, 0.7);
-    wait_quiet(300, 40000.0);
+    quiet_tail(300, 40000.0);
     request_stop();
     wait_disarmed(10000.0, "overload record");
     read_recorded_len();
@@ -1585,8 +1779,35 @@ module masan_rpe_tb;
     if (pre == 0) begin
       fail("overload: no pre-advance word was recorded, the case was not reached");
     end
+    movement = cpu.most_stall_movement();
+    if (noc.most_stall_movement() > movement) begin
+      movement = noc.most_stall_movement();
+    end
+    if (mem.most_stall_movement() > movement) begin
+      movement = mem.most_stall_movement();
+    end
     replay_run('{2, 0, 1}, 3.3, 40000.0, status);
     check_replay_all(1, status, CAUSE_STOP);
+    $display("CASE 1 %s: a tap moved by %0d during one record stall, recorded and replayed exactly",
+             movement >= 16 && all_errors() == errors_before ? "PASS" : "FAIL", movement);
+
+    // Writers that take turns fill the queues of a stalled domain one lane after another.
+    restart_domains();
+    cpu.stagger = 24;
+    noc.stagger = 24;
+    mem.stagger = 24;
+    set_all_traffic(32'h0FF1CF, 256, 256, 3000.0);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(1, 0, 2, 0.9);
+    quiet_tail(300, 40000.0);
+    request_stop();
+    wait_disarmed(10000.0, "overload record with staggered writers");
+    read_recorded_len();
+    check_all_records("overload record with staggered writers");
+    cpu.stagger = 0;
+    noc.stagger = 0;
+    mem.stagger = 0;
     seg_size[0] = 12;
   endtask
 
@@ -1654,7 +1875,7 @@ module masan_rpe_tb;
     replay_run('{1, 2, 0}, 2.2, 20000.0, status);
     check_replay_all(1, status, CAUSE_STOP);
     stall_histogram();
-    $display("replay stall runs before a match, lengths 1 to 7 and more: %0d %0d %0d %0d %0d %0d %0d", histogram[1],
+    $display("replay stall runs followed by delta-1 events, lengths 1 to 7 and more: %0d %0d %0d %0d %0d %0d %0d", histogram[1],
              histogram[2], histogram[3], histogram[4], histogram[5], histogram[6], histogram[7]);
     if (histogram[1] == 0 || histogram[2] == 0 || histogram[5] == 0) begin
       fail("stalls: replay stalls of 1, 2 and 5 cycles before an event were not all reached");
@@ -1696,8 +1917,7 @@ module masan_rpe_tb;
       reg_expect(REG_RECORDED_LEN + 10'(d), 32'd0, 32'h000f_ffff, "RECORDED_LEN after mrst_n");
       expected = d == 0 ? 32'd12 : 32'd10;
       reg_expect(REG_SEG_SIZE + 10'(d), expected, 32'h3f, "SEG_SIZE after mrst_n");
-      expected = d == 2 ? 32'd14 : 32'd16;
-      reg_expect(REG_WATERMARK + 10'(d), expected, 32'h7f, "WATERMARK after mrst_n");
+      reg_expect(REG_WATERMARK + 10'(d), 32'd16, 32'h7f, "WATERMARK after mrst_n");
       reg_expect(REG_EVENTS + 10'(d), 32'd0, 32'hffff_ffff, "EVENTS after mrst_n");
       reg_expect(REG_STALLS + 10'(d), 32'd0, 32'hffff_ffff, "STALLS after mrst_n");
     end
@@ -1733,7 +1953,7 @@ module masan_rpe_tb;
   task automatic record_with_reset(input int which);
     logic [31:0] status;
     realtime reset_at;
-    start_soc();
+    restart_domains();
     set_all_traffic(32'hAB00 + 32'(which), 150, 180, 1.0e9);
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
@@ -1798,17 +2018,36 @@ module masan_rpe_tb;
     endcase
   endtask
 
+  // Each record follows the previous reset without a reset of the whole block, so a word that a reset left
+  // behind in a FIFO would show in the next record.
   task automatic test_resets_record();
-    for (int which = 0; which < 4; which++) begin
-      record_with_reset(which);
-    end
+    int errors_before;
+    start_soc();
+    errors_before = all_errors();
+    record_with_reset(0);
+    record_with_reset(1);
+    $display("CASE 4 %s: cpu reset alone in mid-record, the other records and the next cpu record exact",
+             all_errors() == errors_before ? "PASS" : "FAIL");
+    record_with_reset(2);
+    record_with_reset(3);
+    restart_domains();
+    set_all_traffic(32'hAB10, 150, 180, 1500.0);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(2, 1, 0, 1.7);
+    quiet_tail(200, 20000.0);
+    request_stop();
+    wait_disarmed(5000.0, "record after the resets");
+    read_recorded_len();
+    check_all_records("record after the resets");
   endtask
 
   // Replay of one record with one reset alone in mid-traffic.
   task automatic replay_with_reset(input int which);
     logic [31:0] status;
     realtime reset_at;
-    reset_all();
+    realtime arrival;
+    restart_domains();
     write_config(1);
     prepare_replay();
     begin_run(MODE_REPLAY);
@@ -1820,10 +2059,20 @@ module masan_rpe_tb;
     case (which)
       0, 1: begin
         pulse_reset(which, 12.0 + $urandom_range(4000, 0) / 1000.0);
-        reg_read(REG_STATUS, status);
+        fork
+          reg_read(REG_STATUS, status);
+          begin
+            // Start is still high in the first cycle after the reset, and the domain must not start again.
+            @(posedge (which == 0 ? cclk : nclk));
+            set_launch(which, 0);
+          end
+        join
         #200.0;
+        // The other domains learn of the reset once it has passed the domain's reset synchronizer and a
+        // status synchronizer into mclk, and their eight cycles count from there.
+        arrival = reset_at + 2.0 * period[which] + 3.0 * mclk_period;
         for (int d = 0; d < 3; d++) begin
-          check_replay_end(d, reset_at, 0);
+          check_replay_end_after(d, reset_at, d == which ? reset_at : arrival);
         end
         check_replay_status(status, which, CAUSE_RESET);
         if (!status[26 + which]) begin
@@ -1854,26 +2103,46 @@ module masan_rpe_tb;
     endcase
   endtask
 
+  // As in record, each replay follows the previous reset without a reset of the whole block, and a last
+  // replay must apply every recorded event.
   task automatic test_resets_replay();
+    logic [31:0] status;
     record_quiet_tail(32'h3E5E7, 150, 180, 2000.0, '{0, 1, 2}, 2.0);
     check_all_records("record for the reset replays");
     for (int which = 0; which < 4; which++) begin
       replay_with_reset(which);
     end
+    restart_domains();
+    write_config(1);
+    axi.clear_counts();
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    launch_in_order(1, 2, 0, 2.1);
+    wait_replay_end(20000.0, status);
+    check_replay_all(1, status, CAUSE_STOP);
   endtask
 
   task automatic test_start();
     logic [31:0] status;
     int cycle_one;
+    int first_event;
+    int first_events [$];
+    int errors_before;
+    bit start_moved;
+    bit on_time;
     // Queues start at non-zero pointers, the noc domain starts late in record and first in replay.
     for (int q = 0; q < 16; q++) begin
       set_queue_base(q, (q * 7 + 3) % 32);
     end
     start_soc();
+    errors_before = all_errors();
     set_all_traffic(32'h57A7, 160, 190, 2000.0);
     begin_run(MODE_RECORD);
     random_delay = 3;
     arm(CTRL_REC_ARM);
+    record_began = $realtime;
     fork
       begin
         launch(0);
@@ -1891,7 +2160,7 @@ module masan_rpe_tb;
         reg_expect(REG_CTRL, CTRL_REC_ARM, 32'h3, "CTRL written in a run");
       end
     join
-    wait_quiet(400, 20000.0);
+    quiet_tail(400, 20000.0);
     request_stop();
     wait_disarmed(5000.0, "start record");
     read_recorded_len();
@@ -1899,6 +2168,19 @@ module masan_rpe_tb;
     event_on_cycle_one(cycle_one);
     if (!cycle_one) begin
       fail("start: no event was recorded on cycle 1");
+    end
+    fetch(1, 0);
+    start_moved = ref_data.size() >= 2 && (word_payload(ref_data[0]) != '0 || word_payload(ref_data[1]) != '0);
+    first_events.delete();
+    for (int d = 0; d < 3; d++) begin
+      fetch(d, 0);
+      first_event = 0;
+      for (int j = 0; j < ref_type.size() && ref_cycle[j] <= 1; j++) begin
+        if (ref_type[j] == 1 && ref_cycle[j] == 1) begin
+          first_event = 1;
+        end
+      end
+      first_events.push_back(first_event);
     end
 
     reset_all();
@@ -1923,6 +2205,22 @@ module masan_rpe_tb;
     for (int q = 0; q < 16; q++) begin
       set_queue_base(q, 0);
     end
+    // The noc domain started last in record and first in replay, so its live taps start behind START.
+    $display("CASE 2 %s: noc START pointers non-zero, replay held cycle 0 for %0d clock cycles until the taps reached them",
+             start_moved && noc.start_stalls() > 0 && all_errors() == errors_before ? "PASS" : "FAIL",
+             noc.start_stalls());
+    on_time = 1;
+    for (int d = 0; d < 3; d++) begin
+      if (first_events[d] == 1) begin
+        case (d)
+          0: on_time &= cpu.matched_on(1);
+          1: on_time &= noc.matched_on(1);
+          default: on_time &= mem.matched_on(1);
+        endcase
+      end
+    end
+    $display("CASE 3 %s: events recorded on cycle 1 were matched on cycle 1 of replay",
+             cycle_one && on_time && all_errors() == errors_before ? "PASS" : "FAIL");
   endtask
 
   task automatic test_ecc();
@@ -1932,12 +2230,12 @@ module masan_rpe_tb;
     record_quiet_tail(32'hECC0, 150, 170, 2000.0, '{0, 1, 2}, 2.6);
     check_all_records("ecc record");
 
-    // SINGLE-BIT ERRORS: TAG, CHECK BIT, PARITY BIT
-    axi.poke_bit({region_base[0], 8'h00} + 40'(8 * 5), 0);
-    axi.poke_bit({region_base[2], 8'h00} + 40'(8 * 7), 1);
-    axi.poke_bit({region_base[1], 8'h00} + 40'(8 * 9), 60);
-    axi.poke_bit({region_base[0], 8'h00} + 40'(8 * 12), 63);
-    axi.poke_bit({region_base[1], 8'h00} + 40'(8 * 1), 20);
+    // SINGLE-BIT ERRORS AT EVERY POSITION OF A WORD IN EACH DOMAIN, TAGS AND START WORDS INCLUDED
+    for (int d = 0; d < 3; d++) begin
+      for (int j = 0; j < 64; j++) begin
+        axi.poke_bit({region_base[d], 8'h00} + 40'(8 * j), (j * 5 + d * 11) % 64);
+      end
+    end
     replay_run('{0, 1, 2}, 2.0, 20000.0, status);
     check_replay_all(1, status, CAUSE_STOP);
     if (!status[18] || status[19]) begin
@@ -1959,33 +2257,70 @@ module masan_rpe_tb;
     end
   endtask
 
+  // The last burst that a domain spilled after an error response holds its ERROR marker, then PAD.
+  task automatic check_error_burst(input int d, input logic [29:0] error_bits);
+    logic [39:0] base;
+    logic [56:0] data;
+    int marker;
+    if (axi.write_count[d] <= recorded_len[d] + 1) begin
+      fail($sformatf("domain %0d spilled %0d bursts after an error on its burst %0d, so its ERROR marker was lost",
+                     d, axi.write_count[d], recorded_len[d]));
+      return;
+    end
+    base = {region_base[d], 8'h00} + (40'(axi.write_count[d] - 1) << 8);
+    marker = -1;
+    for (int j = 0; j < 32; j++) begin
+      data = axi.word_at(base + 40'(8 * j))[56:0];
+      if (marker < 0 && data[1:0] == 2'(TAG_MARKER) && int'(data[21:18]) == KIND_ERROR) begin
+        marker = j;
+        if (data[53:24] != error_bits || int'(data[23:22]) != d) begin
+          fail($sformatf("domain %0d: ERROR marker %s, expected payload %h", d, word_text(data), error_bits));
+        end
+      end else if (marker >= 0 && (data[1:0] != 2'(TAG_MARKER) || int'(data[21:18]) != KIND_PAD)) begin
+        fail($sformatf("domain %0d: word %0d after the ERROR marker is %s, expected PAD", d, j, word_text(data)));
+        break;
+      end
+    end
+    if (marker < 0) begin
+      fail($sformatf("domain %0d: no ERROR marker in its last burst after an error response", d));
+    end
+  endtask
+
   task automatic test_axi_errors();
     logic [31:0] status;
-    logic [39:0] base;
-    int good;
+    realtime arrival;
+    int errors_before;
 
-    // ERROR RESPONSE ON B FOR THE FOURTH NOC BURST
+    // ERROR RESPONSES ON B FOR A BURST OF EACH DOMAIN
     start_soc();
-    axi.b_error_id = 1;
-    axi.b_error_burst = 3;
+    axi.b_error_burst = '{5, 3, 4};
     set_all_traffic(32'hE44, 220, 240, 1.0e9);
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
     launch_in_order(0, 1, 2, 1.5);
     #3000.0;
     request_stop();
-    wait_disarmed(5000.0, "record with a B error");
+    wait_disarmed(5000.0, "record with B errors");
     read_recorded_len();
     reg_read(REG_STATUS, status);
     if (!status[16]) begin
       fail($sformatf("STATUS %h: AXI_ERR not set after an error on B", status));
     end
-    check_record(0, KIND_STOP, 0, '0);
-    check_record(2, KIND_STOP, 0, '0);
-    // The noc words of the bursts before the failed one are a prefix of its record.
-    recorded_len[1] = 3;
-    check_record(1, KIND_ERROR, 1, 30'h2);
-    axi.b_error_id = -1;
+    for (int d = 0; d < 3; d++) begin
+      if (recorded_len[d] != axi.b_error_burst[d]) begin
+        fail($sformatf("RECORDED_LEN of domain %0d is %0d after an error on its burst %0d", d, recorded_len[d],
+                       axi.b_error_burst[d]));
+        recorded_len[d] = axi.b_error_burst[d];
+      end
+      check_record(d, KIND_ERROR, 1, 30'h2);
+      check_error_burst(d, 30'h2);
+    end
+    axi.b_error_burst = '{-1, -1, -1};
+
+    // The records lost their closing markers, so replay ends at the end of the data of one of them.
+    errors_before = all_errors();
+    replay_run('{0, 1, 2}, 1.0, 20000.0, status);
+    check_replay_all(0, status, CAUSE_END_OF_DATA);
 
     // FULL REGION
     start_soc();
@@ -2010,36 +2345,34 @@ module masan_rpe_tb;
     check_record(1, KIND_STOP, 0, '0);
     check_record(2, KIND_ERROR, 0, 30'h1);
     replay_run('{0, 1, 2}, 1.0, 20000.0, status);
-    find_end_time();
-    for (int d = 0; d < 3; d++) begin
-      check_replay_end(d, end_time, 0);
+    check_replay_all(0, status, CAUSE_ERROR);
+    if (int'(status[8:7]) != 2) begin
+      fail($sformatf("STATUS %h: replay of a full region did not end at the mem record", status));
     end
-    check_replay_status(status, 2, CAUSE_ERROR);
     region_len[2] = 4096;
+    $display("CASE 5 %s: a record ending early at its region or by an error ends replay in all domains",
+             all_errors() == errors_before ? "PASS" : "FAIL");
 
-    // ERROR RESPONSE ON R, WITH GOOD DATA
+    // ERROR RESPONSE ON R FOR A CPU BURST READ AFTER THE START
     record_quiet_tail(32'hE45, 150, 170, 1500.0, '{0, 1, 2}, 1.0);
     check_all_records("record before an error on R");
     axi.r_error_id = 0;
-    axi.r_error_burst = 1;
-    reset_all();
-    write_config(1);
-    prepare_replay();
-    begin_run(MODE_REPLAY);
-    arm(CTRL_REP_ARM);
-    #500.0;
-    launch_in_order(0, 1, 2, 1.0);
-    #3000.0;
-    reg_read(REG_STATUS, status);
+    axi.r_error_burst = 16;
+    axi.r_error_time = -1.0;
+    replay_run('{0, 1, 2}, 1.0, 20000.0, status);
     if (!status[16]) begin
       fail($sformatf("STATUS %h: AXI_ERR not set after an error on R", status));
     end
-    // What replay does after an error on R is left open; it must still end without a hang.
-    if (!status[6]) begin
-      request_stop();
-      wait_replay_end(10000.0, status);
+    check_replay_status(status, 0, CAUSE_READ_ERROR);
+    if (axi.r_error_time < 0.0) begin
+      fail("replay with an error on R: the error beat was never taken");
+    end else begin
+      // The error is known in mclk once its beat has passed the R register slice.
+      arrival = axi.r_error_time + 3.0 * mclk_period;
+      for (int d = 0; d < 3; d++) begin
+        check_replay_end_after(d, axi.r_error_time, arrival);
+      end
     end
-    $display("replay with an error on R: STATUS %h", status);
     axi.r_error_id = -1;
   endtask
 
@@ -2055,11 +2388,11 @@ module masan_rpe_tb;
     logic [31:0] status;
 
     for (int i = 0; i < 16; i++) begin
-      index[i] = 'x;
+      index[i] = '0;
     end
     $readmemh("tests/cases/vectors.hex", index);
     cases = 0;
-    while (cases < 16 && !$isunknown(index[cases]) && index[cases][31:0] != 0) begin
+    while (cases < 16 && index[cases][31:0] != 0) begin
       cases++;
     end
     if (cases == 0) begin
@@ -2090,6 +2423,7 @@ module masan_rpe_tb;
     logic [31:0] status;
     int stop_word;
     int total;
+    int status_code;
     string name;
 
     name = $sformatf("vector case %0d", number);
@@ -2145,9 +2479,11 @@ module masan_rpe_tb;
         word = axi.word_at(base + 40'(8 * j));
         if (j == stop_word) begin
           // STOP lands on the domain cycle that sees the request; its delta is left out.
-          if (secded_decode(word, data) != 0 || word != secded_encode(data) || data[1:0] != 2'(TAG_MARKER) ||
+          status_code = secded_decode(word, data);
+          if (status_code != 0 || word != secded_encode(data) || data[1:0] != 2'(TAG_MARKER) ||
               int'(data[21:18]) != KIND_STOP || int'(data[23:22]) != domain) begin
-            fail($sformatf("%s: word %0d is %s, expected STOP", name, j, word_text(word[56:0])));
+            fail($sformatf("%s: word %0d is %h (%s), expected a well-formed STOP", name, j, word,
+                           word_text(word[56:0])));
             break;
           end
         end else if (word != expected[j]) begin

@@ -1,4 +1,3 @@
-// AXI4 subordinate with a sparse DRAM store, refresh gaps and injected error responses.
 module masan_tb_axi_mem (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,8 +40,7 @@ module masan_tb_axi_mem (
   logic [39:0] region_base [3];
   int          region_bursts [3];         // bursts that may be written
   int          read_bursts [3];           // bursts that may be read
-  int          b_error_id = -1;           // answer this ID's burst number b_error_burst with SLVERR
-  int          b_error_burst = -1;
+  int          b_error_burst [3] = '{-1, -1, -1};  // answer this burst of each ID with SLVERR
   int          r_error_id = -1;
   int          r_error_burst = -1;
   bit          writes_allowed = 1;        // low in replay, which must not write
@@ -55,6 +53,7 @@ module masan_tb_axi_mem (
   int          written_ok [3];            // bursts answered OKAY
   int          beats_written = 0;
   int          beats_read = 0;
+  realtime     r_error_time = -1.0;       // handshake of the last error beat on R
 
   // STATE
   bit          trace = 0;                 // +trace_axi prints every burst and read beat
@@ -72,6 +71,7 @@ module masan_tb_axi_mem (
   } response_t;
 
   typedef struct {
+    int          id;
     logic [39:0] address;
     int          beat;
     longint      due;
@@ -82,8 +82,9 @@ module masan_tb_axi_mem (
   logic [127:0] early_beats [$];
   bit          early_last [$];
   int          beat_index = 0;
-  response_t   responses [3][$];
-  read_t       reads [3][$];
+  // One queue each for all IDs: Verilator loses pushes into an array of queues from a task.
+  response_t   responses [$];
+  read_t       reads [$];
   bit          outstanding [logic [39:0]];
   longint      cycle = 0;
   bit          was_reset = 0;
@@ -210,7 +211,7 @@ module masan_tb_axi_mem (
     outstanding[awaddr] = 1;
     burst.address = awaddr;
     burst.id = id;
-    burst.error = (id == b_error_id && write_count[id] == b_error_burst);
+    burst.error = (write_count[id] == b_error_burst[id]);
     write_count[id]++;
     write_queue.push_back(burst);
   endfunction
@@ -234,7 +235,7 @@ module masan_tb_axi_mem (
         response.response = write_queue[0].error ? 2'b10 : 2'b00;
         response.address = write_queue[0].address;
         response.due = cycle + longint'(response_delay) + longint'($urandom_range(20, 0));
-        responses[response.id].push_back(response);
+        responses.push_back(response);
         void'(write_queue.pop_front());
       end
     end
@@ -266,17 +267,37 @@ module masan_tb_axi_mem (
     if (trace) begin
       $display("%0t axi AR id %0d address %h first beat %h", $realtime, id, araddr, word_at(araddr + 8), word_at(araddr));
     end
+    burst.id = id;
     burst.address = araddr;
     burst.beat = 0;
     burst.due = cycle + longint'(response_delay) + longint'($urandom_range(20, 0));
     burst.error = (id == r_error_id && read_count[id] == r_error_burst);
     read_count[id]++;
-    reads[id].push_back(burst);
+    reads.push_back(burst);
+  endfunction
+
+  function automatic int first_response(input int id);
+    foreach (responses[i]) begin
+      if (responses[i].id == id) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_read(input int id);
+    foreach (reads[i]) begin
+      if (reads[i].id == id) begin
+        return i;
+      end
+    end
+    return -1;
   endfunction
 
   always @(posedge clk) begin
     int choices [$];
     int pick;
+    int index;
 
     cycle++;
     if (!rst_n) begin
@@ -292,10 +313,8 @@ module masan_tb_axi_mem (
       early_last.delete();
       beat_index = 0;
       outstanding.delete();
-      for (int d = 0; d < 3; d++) begin
-        responses[d].delete();
-        reads[d].delete();
-      end
+      responses.delete();
+      reads.delete();
       previous_awvalid = 0;
       previous_wvalid = 0;
       previous_arvalid = 0;
@@ -346,21 +365,26 @@ module masan_tb_axi_mem (
         accept_ar();
       end
       if (bvalid && bready) begin
-        outstanding.delete(responses[int'(bid)][0].address);
-        if (responses[int'(bid)][0].response == 2'b00) begin
+        index = first_response(int'(bid));
+        outstanding.delete(responses[index].address);
+        if (responses[index].response == 2'b00) begin
           written_ok[int'(bid)]++;
         end
-        void'(responses[int'(bid)].pop_front());
+        responses.delete(index);
         b_pending = 0;
       end
       if (rvalid && rready) begin
+        index = first_read(read_id);
         if (trace) begin
-          $display("%0t axi R id %0d beat %0d data %h last %0d", $realtime, rid, reads[read_id][0].beat, rdata, rlast);
+          $display("%0t axi R id %0d beat %0d data %h last %0d", $realtime, rid, reads[index].beat, rdata, rlast);
         end
         beats_read++;
-        reads[read_id][0].beat++;
-        if (reads[read_id][0].beat == 16) begin
-          void'(reads[read_id].pop_front());
+        if (rresp[1]) begin
+          r_error_time = $realtime;
+        end
+        reads[index].beat++;
+        if (reads[index].beat == 16) begin
+          reads.delete(index);
         end
         r_pending = 0;
       end
@@ -374,14 +398,15 @@ module masan_tb_axi_mem (
       if (!b_pending && !in_gap()) begin
         choices.delete();
         for (int d = 0; d < 3; d++) begin
-          if (responses[d].size() > 0 && responses[d][0].due <= cycle) begin
-            choices.push_back(d);
+          index = first_response(d);
+          if (index >= 0 && responses[index].due <= cycle) begin
+            choices.push_back(index);
           end
         end
         if (choices.size() > 0) begin
           pick = choices[$urandom_range(choices.size() - 1, 0)];
-          bid <= 4'(pick);
-          bresp <= responses[pick][0].response;
+          bid <= 4'(responses[pick].id);
+          bresp <= responses[pick].response;
           b_pending = 1;
         end
       end
@@ -391,17 +416,18 @@ module masan_tb_axi_mem (
       if (!r_pending && !in_gap()) begin
         choices.delete();
         for (int d = 0; d < 3; d++) begin
-          if (reads[d].size() > 0 && reads[d][0].due <= cycle) begin
-            choices.push_back(d);
+          index = first_read(d);
+          if (index >= 0 && reads[index].due <= cycle) begin
+            choices.push_back(index);
           end
         end
         if (choices.size() > 0) begin
           pick = choices[$urandom_range(choices.size() - 1, 0)];
-          read_id = pick;
-          rid <= 4'(pick);
-          rdata <= read_beat(reads[pick][0].address + 40'(reads[pick][0].beat * 16));
-          rresp <= (reads[pick][0].error && reads[pick][0].beat == 0) ? 2'b10 : 2'b00;
-          rlast <= reads[pick][0].beat == 15;
+          read_id = reads[pick].id;
+          rid <= 4'(reads[pick].id);
+          rdata <= read_beat(reads[pick].address + 40'(reads[pick].beat * 16));
+          rresp <= (reads[pick].error && reads[pick].beat == 0) ? 2'b10 : 2'b00;
+          rlast <= reads[pick].beat == 15;
           r_pending = 1;
         end
       end

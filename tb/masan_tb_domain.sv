@@ -1,4 +1,3 @@
-// Clock domain on the SoC side of the block: queue ends, tapped synchronizers and their checks.
 module masan_tb_domain
   import masan_tb_pkg::*;
 #(
@@ -33,7 +32,10 @@ module masan_tb_domain
   int          active_until = 0;        // domain cycles with traffic
   int          burst_period = 0;        // on and off traffic when non-zero
   int          burst_on = 0;
+  int          stagger = 0;             // writers take turns of this many domain cycles when non-zero
   real         slip_window = 0.3;       // part of the own period
+  bit          playback = 0;            // replay: taps play the record back ahead of the forces
+  int          playback_lead = 8;       // domain cycles
   int          lane_base [LANES];
   int          close_cycle = 32'h7fff_ffff;
   int          hold_at [$];             // replay: domain cycle of an added synchronizer delay
@@ -81,8 +83,8 @@ module masan_tb_domain
   int          ref_clock [$];
   int          ref_type [$];            // 0 start, 1 event, 2 pre-advance, 3 quiet
   bit          event_at [int];
-  int          stall_faults = 0;        // event words after a stall with an advance over 7
-  int          most_pre_words = 0;      // pre-advance words in one stall, at most
+  int          ref_note [$];            // pre-advance: its number in the stall; event: 1 if it follows a stall
+                                        // and carries an advance over 7
   bit          quiet_at [int];
 
   initial begin
@@ -217,11 +219,12 @@ module masan_tb_domain
     end
 
     // QUEUE ENDS
-    if (traffic_on(n)) begin
+    if (traffic_on(n) && !(mode == MODE_REPLAY && playback)) begin
       for (int i = 0; i < LANES; i++) begin
         lane_bin = int'(gray2bin(seen[5*i +: 5]));
         if (WRITER[i]) begin
-          if (((own[i] - lane_bin) & 31) < 16 && wants(n, i, write_prob)) begin
+          if (((own[i] - lane_bin) & 31) < 16 && wants(n, i, write_prob) &&
+              (stagger == 0 || (n / stagger) % LANES == i)) begin
             occupancy = (own[i] - int'(far_bin[5*i +: 5])) & 31;
             if (occupancy >= 16) begin
               fail($sformatf("cycle %0d lane %0d: write into a slot not yet read", n, i));
@@ -313,7 +316,7 @@ module masan_tb_domain
 
       // SYNCHRONIZERS, FREE RUNNING
       for (int i = 0; i < LANES; i++) begin
-        sync_q[i] = meta[i];
+        sync_q[i] = (mode == MODE_REPLAY && playback) ? playback_tap(i) : meta[i];
         if (hold[i] > 0) begin
           hold[i]--;
         end else if (now - far_change[i] < slip_window * period && $urandom_range(1, 0) == 1) begin
@@ -332,6 +335,63 @@ module masan_tb_domain
     end
     previous_edge = now;
   end
+
+  // LOG QUERIES FOR THE REVIEW CASES
+  // Largest movement of one lane between the last domain cycle before a stall and the end of the stall.
+  function automatic int most_stall_movement();
+    int most;
+    int step;
+    most = 0;
+    for (int n = 1; n < cycle_clock.size(); n++) begin
+      if (cycle_clock[n] - cycle_clock[n - 1] > 1) begin
+        for (int i = 0; i < LANES; i++) begin
+          step = (int'(log_tap[cycle_clock[n] - 1][5*i +: 5]) - int'(log_tap[cycle_clock[n - 1]][5*i +: 5])) & 31;
+          if (step > most) begin
+            most = step;
+          end
+        end
+      end
+    end
+    return most;
+  endfunction
+
+  // Stalled clock cycles before cycle 0, while the live taps catch up with the START pointers.
+  function automatic int start_stalls();
+    int count;
+    count = 0;
+    while (count < log_stall.size() && log_stall[count]) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit matched_on(input int n);
+    return n < cycle_clock.size() && log_match[cycle_clock[n]] && log_force[cycle_clock[n]];
+  endfunction
+
+  // A played-back tap leads the recorded pointer of the next domain cycle by up to playback_lead domain
+  // cycles. It stays within 15 of the forces as they stood after the previous domain cycle, or exactly at a
+  // recorded jump of 16, so that no forced pointer looks passed.
+  function automatic logic [4:0] playback_tap(input int lane);
+    int last;
+    int behind;
+    int coming;
+    int ahead;
+    int limit;
+    last = record_seen.size() - 1;
+    if (last < 0) begin
+      return '0;
+    end
+    behind = int'(gray2bin(record_seen[cycle > 0 ? (cycle - 1 < last ? cycle - 1 : last) : 0][5*lane +: 5]));
+    coming = int'(gray2bin(record_seen[cycle < last ? cycle : last][5*lane +: 5]));
+    ahead = int'(gray2bin(record_seen[cycle + playback_lead < last ? cycle + playback_lead : last][5*lane +: 5]));
+    limit = (coming - behind) & 31;
+    if (limit < 15) begin
+      limit = 15;
+    end
+    ahead = (ahead - behind) & 31;
+    return bin2gray(5'(behind + (ahead < limit ? ahead : limit)));
+  endfunction
 
   // REFERENCE RECORD FROM THE LOG
   function automatic logic [56:0] event_data(input logic [59:0] advance_in, input int delta, input bit pre,
@@ -373,8 +433,7 @@ module masan_tb_domain
     ref_type.delete();
     event_at.delete();
     quiet_at.delete();
-    stall_faults = 0;
-    most_pre_words = 0;
+    ref_note.delete();
 
     first = -1;
     for (int k = 0; k < log_tap.size(); k++) begin
@@ -402,6 +461,7 @@ module masan_tb_domain
       ref_cycle.push_back(0);
       ref_clock.push_back(first);
       ref_type.push_back(0);
+      ref_note.push_back(0);
     end
 
     n = 0;
@@ -438,13 +498,11 @@ module masan_tb_domain
             ref_cycle.push_back(n + 1);
             ref_clock.push_back(k);
             ref_type.push_back(2);
+            stall_words++;
+            ref_note.push_back(stall_words);
             last = n + 1;
             for (int i = 0; i < LANES; i++) begin
               reference[5*i +: 5] = reference[5*i +: 5] + advance[5*i +: 3];
-            end
-            stall_words++;
-            if (stall_words > most_pre_words) begin
-              most_pre_words = stall_words;
             end
           end
         end
@@ -455,17 +513,16 @@ module masan_tb_domain
           ref_cycle.push_back(n);
           ref_clock.push_back(k);
           ref_type.push_back(1);
+          ref_note.push_back(int'(fault && k > 0 && log_stall[k - 1]));
           event_at[n] = 1;
           last = n;
           reference = live;
-          if (fault && k > 0 && log_stall[k - 1]) begin
-            stall_faults++;
-          end
         end else if (n - last == 65535) begin
           ref_data.push_back(event_data('0, 65535, 0, 0, 1));
           ref_cycle.push_back(n);
           ref_clock.push_back(k);
           ref_type.push_back(3);
+          ref_note.push_back(0);
           quiet_at[n] = 1;
           last = n;
         end

@@ -1,4 +1,3 @@
-// Word codec and helpers shared by the testbench modules.
 package masan_tb_pkg;
 
   // WORD FIELDS
@@ -35,6 +34,8 @@ package masan_tb_pkg;
   localparam int CAUSE_ERROR = 2;
   localparam int CAUSE_DOUBLE = 3;
   localparam int CAUSE_RESET = 4;
+  localparam int CAUSE_READ_ERROR = 5;
+  localparam int CAUSE_END_OF_DATA = 6;
 
   // GRAY CODE
   function automatic logic [4:0] bin2gray(input logic [4:0] value);

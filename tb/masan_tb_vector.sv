@@ -1,4 +1,3 @@
-// Tap driver and pin checker for one domain, run from the reference model's vectors.
 module masan_tb_vector
   import masan_tb_pkg::*;
 #(
