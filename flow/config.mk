@@ -11,7 +11,6 @@ FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export MASAN_SDC = $(SDC_FILE)
 
 MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
@@ -48,12 +47,17 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/pair_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_supply.tcl
 export SKIP_REPORT_METRICS ?= 0
 
 # CLOCK TREE
+# From the tree on, repair reads constraints/flow.sdc, which leaves scan_en
+# free so that the shift paths get hold repair too.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export MASAN_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20

@@ -121,6 +121,18 @@ def check_floorplan(block):
     report("keepout/rows", crowded == 0, f"{crowded} rows run under a macro")
 
 
+# BANK PAIR REGISTERS
+def check_regions(block):
+    for region in block.getRegions():
+        box = corners(region.getBoundaries()[0])
+        members = [inst for group in region.getGroups() for inst in group.getInsts()]
+        outside = [inst.getName() for inst in members if not (
+            box[0] <= inst.getBBox().xMin() and inst.getBBox().xMax() <= box[2]
+            and box[1] <= inst.getBBox().yMin() and inst.getBBox().yMax() <= box[3])]
+        report(f"keepout/region/{region.getName()}", bool(members) and not outside,
+               f"{len(members)} registers, {len(outside)} outside the channel")
+
+
 # POWER GRID
 def check_fifo_straps(block):
     straps = {"VDD": [], "VSS": []}
@@ -298,6 +310,7 @@ def main(arguments):
     check_floorplan(floorplan)
     check_fifo_straps(floorplan)
     _, placed = load(placed_path)
+    check_regions(placed)
     check_pins(placed)
     check_chains(placed)
     print(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} failures")

@@ -86,6 +86,8 @@ def judge(text, returncode, flow_mode):
                 problems.append(f"macro {name} overlaps {other}")
 
     for line in found["SUPPLY"] or []:
+        if line.startswith("[INFO"):
+            continue
         if line.startswith(("nogrid", "unjudged")):
             print(f"NOTE {line.strip()}")
         elif line.strip():

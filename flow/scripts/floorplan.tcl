@@ -134,102 +134,13 @@ set gap_x1 [lindex $bank_x 2]
 create_blockage -soft -region [list $gap_x0 $bank_y $gap_x1 [expr {$bank_y + $bank_height}]]
 
 # BANK PAIR REGIONS
-# Registers that drive the pins of one pair only (address, write data and
-# enables, through buffers) and registers that take the read data of one
-# pair only are fenced into its channel. Combinational cells stay out: the
-# placer pulls a fenced gate against the channel edge toward its inputs, and
-# a handful of them stall the region's overflow, which it reports as
-# divergence (GPL-0307).
-proc register_behind {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      return ""
-    }
-    if {[$master isSequential]} {
-      return $inst
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
-proc registers_ahead {net} {
-  set found {}
-  set frontier [list $net]
-  for {set depth 0} {$depth < 2} {incr depth} {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        if {[[$inst getMaster] isSequential]} {
-          lappend found $inst
-        } else {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $found
-}
-
-array set pair_of {}
-foreach inst $banks pair {0 0 1 1} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set registers [register_behind $net]
-    } else {
-      set registers [registers_ahead $net]
-    }
-    foreach register $registers {
-      lappend pair_of([$register getName]) $pair
-    }
-  }
-}
-
+# Each channel is a region for the registers of its pair, which
+# pair_registers.tcl finds and places before global placement. A soft
+# blockage keeps other logic out of the channel while the placer spreads it.
 # The fence follows the rows that the tap step leaves in the channel, which
 # start one row halo from each bank.
 set site_width 0.054
 foreach pair {0 1} {
-  set members {}
-  foreach name [array names pair_of] {
-    if {[lsort -unique $pair_of($name)] eq $pair} {
-      lappend members [$block findInst $name]
-    }
-  }
-  if {[llength $members] == 0} {
-    utl::warn FLW 904 "Bank pair $pair has no registers of its own, so its channel gets no region."
-    continue
-  }
   set x0 [expr {[lindex $bank_x [expr {2 * $pair}]] + $bank_width + $halo}]
   set x1 [expr {[lindex $bank_x [expr {2 * $pair + 1}]] - $halo}]
   set x0 [expr {$core_x0 + ceil(($x0 - $core_x0) / $site_width) * $site_width}]
@@ -237,9 +148,5 @@ foreach pair {0 1} {
   set region [odb::dbRegion_create $block "bank_pair_$pair"]
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($bank_y * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round(($bank_y + $bank_height) * $dbu)}]
-  set group [odb::dbGroup_create $region "bank_pair_$pair"]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts "Bank pair $pair: [llength $members] registers in its channel region"
+  create_blockage -soft -region [list $x0 $bank_y $x1 [expr {$bank_y + $bank_height}]]
 }
