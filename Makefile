@@ -2,13 +2,14 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_OUT = build/signoff
 
 .PHONY: ci bench test-model model signoff clean
 
 # CI: bench on RTL, model tests, flow through global placement, early sign-off
-ci: bench test-model place test-check-floorplan
+ci: bench test-model place test-check-floorplan test-check-stage metrics-place
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -22,7 +23,10 @@ model:
 
 # Whole sign-off from a clean checkout
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/masan_rpe
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/masan_rpe || status=1; \
+	$(MAKE) --no-print-directory -k checks RESET_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
