@@ -526,9 +526,11 @@ finds a double-bit error, or is reset alone, or an error response arrives
 on R, replay ends in all domains.
 Every ``force_en``, ``match`` and ``stall`` falls within eight cycles of its
 domain, and ``STATUS`` records the domain and the cause. The eight cycles
-count from the break's arrival in ``mclk``. For a marker, a double-bit error,
-an R error or the end of data that is the cycle at which the ending domain's
-scheduler reaches it, plus the status synchronizer into ``mclk``. For a reset
+count from the break's arrival in ``mclk``. For a marker, a double-bit error
+or the end of data that is the cycle at which the ending domain's
+scheduler reaches it, plus the status synchronizer into ``mclk``. For an
+error response on R it is the error beat's handshake plus three ``mclk``
+cycles. For a reset
 of one domain alone it is two cycles of the reset domain and three ``mclk``
 cycles after the reset asserts, since the break crosses that domain's reset
 synchronizer and a status synchronizer first. The reset domain's own east
@@ -655,7 +657,7 @@ Addresses are word addresses. ``d`` is the domain number.
      - EVENTS
      - RO
      - 0
-     - event words of the domain recorded or applied in the current or last run
+     - event words of the domain written in record or matched in replay, in the current or last run (pre-advance, quiet and marker words are not counted)
    * - 0x028 + d
      - STALLS
      - RO

@@ -384,12 +384,23 @@ module masan_rpe_tb;
   bit      previous_ack = 0;
   logic [31:0] previous_rdata = '0;
 
+  // A reset that falls in the time step of a clock edge may or may not be seen at that edge, so edges are
+  // counted only once the reset was low before them.
+  realtime reset_fall [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  always @(negedge crst_n) reset_fall[0] = $realtime;
+  always @(negedge nrst_n) reset_fall[1] = $realtime;
+  always @(negedge mrst_n) reset_fall[2] = $realtime;
+  always @(negedge rrst_n) reset_fall[3] = $realtime;
+
   always @(posedge rclk) begin
     if (!rrst_n) begin
       if (rclk_reset_edges >= 1 && reg_ack) begin
         fail("reg_ack high in rrst_n reset");
       end
-      rclk_reset_edges++;
+      if ($realtime > reset_fall[3]) begin
+        rclk_reset_edges++;
+      end
       rclk_reset_seen = 1;
       previous_ack = 0;
     end else if (rclk_reset_seen) begin
@@ -419,7 +430,9 @@ module masan_rpe_tb;
       if (reset_edges[0] >= 1 && (cpu_force_ptr != '0 || cpu_force_en != '0 || cpu_match || cpu_stall)) begin
         fail("cpu east outputs not 0 in crst_n reset");
       end
-      reset_edges[0]++;
+      if ($realtime > reset_fall[0]) begin
+        reset_edges[0]++;
+      end
     end else begin
       reset_edges[0] = 0;
     end
@@ -430,7 +443,9 @@ module masan_rpe_tb;
       if (reset_edges[1] >= 1 && (noc_force_ptr != '0 || noc_force_en != '0 || noc_match || noc_stall)) begin
         fail("noc east outputs not 0 in nrst_n reset");
       end
-      reset_edges[1]++;
+      if ($realtime > reset_fall[1]) begin
+        reset_edges[1]++;
+      end
     end else begin
       reset_edges[1] = 0;
     end
@@ -441,7 +456,9 @@ module masan_rpe_tb;
       if (reset_edges[2] >= 1 && (mem_force_ptr != '0 || mem_force_en != '0 || mem_match || mem_stall)) begin
         fail("mem east outputs not 0 in mrst_n reset");
       end
-      reset_edges[2]++;
+      if ($realtime > reset_fall[2]) begin
+        reset_edges[2]++;
+      end
     end else begin
       reset_edges[2] = 0;
     end
@@ -590,37 +607,27 @@ module masan_rpe_tb;
   endfunction
 
   function automatic void set_traffic(input int d, input logic [31:0] seed, input int write_prob, input int read_prob,
-                                      input real until_ns, input real burst_period_ns, input real burst_on_ns);
+                                      input real until_ns);
     int until_cycle;
-    int burst_period;
-    int burst_on;
     until_cycle = int'(until_ns / period[d]);
-    burst_period = int'(burst_period_ns / period[d]);
-    burst_on = int'(burst_on_ns / period[d]);
     case (d)
       0: begin
         cpu.traffic_seed = seed;
         cpu.write_prob = write_prob;
         cpu.read_prob = read_prob;
         cpu.active_until = until_cycle;
-        cpu.burst_period = burst_period;
-        cpu.burst_on = burst_on;
       end
       1: begin
         noc.traffic_seed = seed;
         noc.write_prob = write_prob;
         noc.read_prob = read_prob;
         noc.active_until = until_cycle;
-        noc.burst_period = burst_period;
-        noc.burst_on = burst_on;
       end
       default: begin
         mem.traffic_seed = seed;
         mem.write_prob = write_prob;
         mem.read_prob = read_prob;
         mem.active_until = until_cycle;
-        mem.burst_period = burst_period;
-        mem.burst_on = burst_on;
       end
     endcase
   endfunction
@@ -628,7 +635,7 @@ module masan_rpe_tb;
   function automatic void set_all_traffic(input logic [31:0] seed, input int write_prob, input int read_prob,
                                           input real until_ns);
     for (int d = 0; d < 3; d++) begin
-      set_traffic(d, seed, write_prob, read_prob, until_ns, 0.0, 0.0);
+      set_traffic(d, seed, write_prob, read_prob, until_ns);
     end
   endfunction
 
@@ -999,12 +1006,12 @@ module masan_rpe_tb;
       end
     end
     if (kind == KIND_OVERFLOW) begin
-      // Replay is exact up to the first break, so the marker lands no later than the first lost word.
+      // The marker lands on the domain cycle of the first dropped word.
       if (data[53:24] == '0) begin
         fail($sformatf("%s: OVERFLOW with a count of 0", name));
       end
-      if (count < ref_data.size() && marker_cycle > ref_cycle[count]) begin
-        fail($sformatf("%s: OVERFLOW at cycle %0d, after the first lost word at cycle %0d", name, marker_cycle,
+      if (count < ref_data.size() && marker_cycle != ref_cycle[count]) begin
+        fail($sformatf("%s: OVERFLOW at cycle %0d, the first dropped word is of cycle %0d", name, marker_cycle,
                        ref_cycle[count]));
       end
     end
@@ -1142,20 +1149,24 @@ module masan_rpe_tb;
     int last_high;
     int edges;
     int matched;
+    int compared;
     int expected;
     fetch(d, 0);
     case (d)
       0: begin
         fall = cpu.fall_cycle;
         matched = cpu.matched;
+        compared = cpu.compared;
       end
       1: begin
         fall = noc.fall_cycle;
         matched = noc.matched;
+        compared = noc.compared;
       end
       default: begin
         fall = mem.fall_cycle;
         matched = mem.matched;
+        compared = mem.compared;
       end
     endcase
     if (cycle_clock.size() == 0) begin
@@ -1192,8 +1203,8 @@ module masan_rpe_tb;
         expected++;
       end
     end
-    $display("replay domain %0d: %0d of %0d recorded events matched, forces fell at cycle %0d", d, matched,
-             expected, fall);
+    $display("replay domain %0d: %0d of %0d recorded events matched, %0d domain cycles compared, forces fell at cycle %0d",
+             d, matched, expected, compared, fall);
     if (require_complete && matched != expected) begin
       fail($sformatf("replay domain %0d: %0d of %0d recorded events applied", d, matched, expected));
     end
@@ -1288,8 +1299,7 @@ module masan_rpe_tb;
   localparam int OP_STALLED_CYCLES = 15;
   localparam int OP_STALL_HISTOGRAM = 16;
   localparam int OP_EVENT_ON_CYCLE_ONE = 17;
-  localparam int OP_REFERENCE_CYCLE = 18;
-  localparam int OP_CHECK_REPLAY_COUNTERS = 19;
+  localparam int OP_CHECK_REPLAY_COUNTERS = 18;
 
   int          job_requests = 0;
   int          job_served = 0;
@@ -1297,7 +1307,6 @@ module masan_rpe_tb;
   int          job_a = 0;
   int          job_b = 0;
   int          job_c = 0;
-  int          job_e = 0;
   logic [31:0] job_word = '0;
   realtime     job_t0 = 0.0;
   realtime     job_t1 = 0.0;
@@ -1306,13 +1315,12 @@ module masan_rpe_tb;
   logic [31:0] job_status = '0;
   int          histogram [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
-  task automatic job(input int op, input int a, input int b, input int c, input int e, input logic [31:0] word,
+  task automatic job(input int op, input int a, input int b, input int c, input logic [31:0] word,
                      input realtime t0, input realtime t1, input string text);
     job_op = op;
     job_a = a;
     job_b = b;
     job_c = c;
-    job_e = e;
     job_word = word;
     job_t0 = t0;
     job_t1 = t1;
@@ -1343,7 +1351,6 @@ module masan_rpe_tb;
         OP_STALLED_CYCLES: do_stalled_cycles(job_a, job_result);
         OP_STALL_HISTOGRAM: do_stall_histogram();
         OP_EVENT_ON_CYCLE_ONE: do_event_on_cycle_one(job_result);
-        OP_REFERENCE_CYCLE: do_reference_cycle(job_a, job_b, job_result);
         OP_CHECK_REPLAY_COUNTERS: do_check_replay_counters();
         default: fail($sformatf("unknown server request %0d", job_op));
       endcase
@@ -1352,92 +1359,87 @@ module masan_rpe_tb;
   end
 
   task automatic write_config(input bit with_recorded_len);
-    job(OP_WRITE_CONFIG, int'(with_recorded_len), 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_WRITE_CONFIG, int'(with_recorded_len), 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic reset_all();
-    job(OP_RESET_ALL, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_RESET_ALL, 0, 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic request_stop();
-    job(OP_REQUEST_STOP, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_REQUEST_STOP, 0, 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic wait_disarmed(input real timeout_ns, input string what);
-    job(OP_WAIT_DISARMED, 0, 0, 0, 0, '0, timeout_ns, 0.0, what);
+    job(OP_WAIT_DISARMED, 0, 0, 0, '0, timeout_ns, 0.0, what);
   endtask
 
   task automatic read_recorded_len();
-    job(OP_READ_RECORDED_LEN, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_READ_RECORDED_LEN, 0, 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic check_record(input int d, input int expected_kind, input bit marker_optional,
                               input logic [29:0] error_bits);
-    job(OP_CHECK_RECORD, d, expected_kind, int'(marker_optional), 0, 32'(error_bits), 0.0, 0.0, "");
+    job(OP_CHECK_RECORD, d, expected_kind, int'(marker_optional), 32'(error_bits), 0.0, 0.0, "");
   endtask
 
   task automatic check_record_counters(input int d, input string what);
-    job(OP_CHECK_COUNTERS, d, 0, 0, 0, '0, 0.0, 0.0, what);
+    job(OP_CHECK_COUNTERS, d, 0, 0, '0, 0.0, 0.0, what);
   endtask
 
   task automatic wait_replay_end(input real timeout_ns, output logic [31:0] status);
-    job(OP_WAIT_REPLAY_END, 0, 0, 0, 0, '0, timeout_ns, 0.0, "");
+    job(OP_WAIT_REPLAY_END, 0, 0, 0, '0, timeout_ns, 0.0, "");
     status = job_status;
   endtask
 
   task automatic find_end_time();
-    job(OP_FIND_END_TIME, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_FIND_END_TIME, 0, 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic check_replay_end(input int d, input realtime end_at, input bit require_complete);
-    job(OP_CHECK_REPLAY_END, d, int'(require_complete), 0, 0, '0, end_at, end_at, "");
+    job(OP_CHECK_REPLAY_END, d, int'(require_complete), 0, '0, end_at, end_at, "");
   endtask
 
   task automatic check_replay_end_after(input int d, input realtime earliest, input realtime end_at);
-    job(OP_CHECK_REPLAY_END, d, 0, 0, 0, '0, earliest, end_at, "");
+    job(OP_CHECK_REPLAY_END, d, 0, 0, '0, earliest, end_at, "");
   endtask
 
   task automatic measure_record(input realtime from_time, input realtime to_time);
-    job(OP_MEASURE_RECORD, 0, 0, 0, 0, '0, from_time, to_time, "");
+    job(OP_MEASURE_RECORD, 0, 0, 0, '0, from_time, to_time, "");
   endtask
 
   task automatic measure_replay(input realtime from_time, input realtime to_time);
-    job(OP_MEASURE_REPLAY, 0, 0, 0, 0, '0, from_time, to_time, "");
+    job(OP_MEASURE_REPLAY, 0, 0, 0, '0, from_time, to_time, "");
   endtask
 
   task automatic check_all_records(input string what);
-    job(OP_CHECK_ALL_RECORDS, 0, 0, 0, 0, '0, 0.0, 0.0, what);
+    job(OP_CHECK_ALL_RECORDS, 0, 0, 0, '0, 0.0, 0.0, what);
   endtask
 
   task automatic check_replay_all(input bit require_complete, input logic [31:0] status, input int cause);
-    job(OP_CHECK_REPLAY_ALL, int'(require_complete), cause, 0, 0, status, 0.0, 0.0, "");
+    job(OP_CHECK_REPLAY_ALL, int'(require_complete), cause, 0, status, 0.0, 0.0, "");
   endtask
 
   task automatic check_reset_values(input logic [9:0] skip);
-    job(OP_CHECK_RESET_VALUES, 0, 0, 0, 0, 32'(skip), 0.0, 0.0, "");
+    job(OP_CHECK_RESET_VALUES, 0, 0, 0, 32'(skip), 0.0, 0.0, "");
   endtask
 
   task automatic check_replay_counters();
-    job(OP_CHECK_REPLAY_COUNTERS, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_CHECK_REPLAY_COUNTERS, 0, 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic stalled_cycles(input int d, output int count);
-    job(OP_STALLED_CYCLES, d, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_STALLED_CYCLES, d, 0, 0, '0, 0.0, 0.0, "");
     count = job_result;
   endtask
 
   task automatic stall_histogram();
-    job(OP_STALL_HISTOGRAM, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_STALL_HISTOGRAM, 0, 0, 0, '0, 0.0, 0.0, "");
   endtask
 
   task automatic event_on_cycle_one(output int found);
-    job(OP_EVENT_ON_CYCLE_ONE, 0, 0, 0, 0, '0, 0.0, 0.0, "");
+    job(OP_EVENT_ON_CYCLE_ONE, 0, 0, 0, '0, 0.0, 0.0, "");
     found = job_result;
-  endtask
-
-  task automatic reference_cycle(input int d, input int index, output int value);
-    job(OP_REFERENCE_CYCLE, d, index, 0, 0, '0, 0.0, 0.0, "");
-    value = job_result;
   endtask
 
   // LOG QUERIES
@@ -1482,11 +1484,6 @@ module masan_rpe_tb;
         end
       end
     end
-  endtask
-
-  task automatic do_reference_cycle(input int d, input int index, output int value);
-    fetch(d, 0);
-    value = index < ref_cycle.size() ? ref_cycle[index] : -1;
   endtask
 
   // COMMON FLOWS
@@ -1580,8 +1577,14 @@ module masan_rpe_tb;
     end
   endtask
 
-  // Domains that reach their closing markers within a few cycles of each other meet in mclk in the order of
-  // their crossings, so STATUS may name any of them. The named one applied every event before its marker.
+  // A domain's end reaches mclk about two of its cycles after its marker is at the pins and three mclk
+  // cycles later, and the eight cycles in which every output must fall count from there.
+  function automatic realtime arrival_in_mclk(input int d, input realtime at_pins);
+    return at_pins - 2.0 * period[d] + 3.0 * mclk_period;
+  endfunction
+
+  // Ends that reach mclk less than 5 ns apart may be recorded in either order, so STATUS may name any of
+  // them. The named domain applied every event before its marker.
   task automatic do_check_replay_all(input bit require_complete, input logic [31:0] status, input int cause);
     int named;
     realtime named_time;
@@ -1596,12 +1599,13 @@ module masan_rpe_tb;
       fetch(named, 0);
       named_time = reach_time(named);
     end
-    if (named_time < 0.0 || named_time > end_time + 6.0) begin
+    if (named_time < 0.0 ||
+        arrival_in_mclk(named, named_time) >= arrival_in_mclk(end_domain, end_time) + 5.0) begin
       named = end_domain;
       named_time = end_time;
     end
     for (int d = 0; d < 3; d++) begin
-      do_check_replay_end(d, end_time, named_time, require_complete || d == named);
+      do_check_replay_end(d, end_time, arrival_in_mclk(named, named_time), require_complete || d == named);
     end
     check_replay_status(status, named, cause);
   endtask
@@ -1713,6 +1717,24 @@ module masan_rpe_tb;
     check_all_records("record mid-traffic");
     replay_run('{0, 2, 1}, 1.3, 20000.0, status);
     check_replay_all(0, status, CAUSE_STOP);
+
+    // STOP WRITTEN IN MID-REPLAY
+    // The write takes effect in mclk between its request and its acknowledge.
+    restart_domains();
+    write_config(1);
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    launch_in_order(2, 0, 1, 2.2);
+    #(800.0 + $urandom_range(2000, 0) / 1000.0);
+    request_stop();
+    wait_replay_end(5000.0, status);
+    check_replay_status(status, 0, CAUSE_STOP);
+    for (int d = 0; d < 3; d++) begin
+      check_replay_end_after(d, stop_request_time, stop_ack_time);
+    end
+    wait_disarmed(2000.0, "replay stopped by a write");
   endtask
 
   // Record with every queue end moving on every cycle it can, and DRAM refresh gaps. Replay plays the taps
@@ -2132,6 +2154,7 @@ module masan_rpe_tb;
     int errors_before;
     bit start_moved;
     bit on_time;
+    int distance;
     // Queues start at non-zero pointers, the noc domain starts late in record and first in replay.
     for (int q = 0; q < 16; q++) begin
       set_queue_base(q, (q * 7 + 3) % 32);
@@ -2205,10 +2228,12 @@ module masan_rpe_tb;
     for (int q = 0; q < 16; q++) begin
       set_queue_base(q, 0);
     end
-    // The noc domain started last in record and first in replay, so its live taps start behind START.
-    $display("CASE 2 %s: noc START pointers non-zero, replay held cycle 0 for %0d clock cycles until the taps reached them",
-             start_moved && noc.start_stalls() > 0 && all_errors() == errors_before ? "PASS" : "FAIL",
-             noc.start_stalls());
+    // The noc domain started last in record, when the cpu had filled its queues, and first in replay, when
+    // they were empty, so its live taps start 16 behind START.
+    distance = noc.start_distance(noc.ref_data[0], noc.ref_data[1]);
+    $display("CASE 2 %s: noc START pointers non-zero, taps %0d behind them, cycle 0 held %0d clock cycles",
+             start_moved && distance == 16 && noc.start_stalls() > 0 && all_errors() == errors_before ?
+             "PASS" : "FAIL", distance, noc.start_stalls());
     on_time = 1;
     for (int d = 0; d < 3; d++) begin
       if (first_events[d] == 1) begin
@@ -2242,18 +2267,22 @@ module masan_rpe_tb;
       fail($sformatf("STATUS %h after single-bit errors: expected ECC_CORR alone", status));
     end
 
-    // DOUBLE-BIT ERROR IN A NOC EVENT WORD
-    bad_word = prefix_words[1] / 2;
+    // DOUBLE-BIT ERROR IN A NOC WORD
+    // Replay ends when the damaged word becomes the next word, so the cycle after the word before it is the
+    // first one not forced. That word is an event word here.
+    fetch(1, 0);
+    bad_word = prefix_words[1] / 3;
+    while (bad_word < prefix_words[1] - 1 && ref_type[bad_word - 1] != 1) begin
+      bad_word++;
+    end
     base = {region_base[1], 8'h00};
     axi.poke_bit(base + 40'(8 * bad_word), 10);
     axi.poke_bit(base + 40'(8 * bad_word), 33);
-    reference_cycle(1, bad_word, close_cycle[1]);
+    close_cycle[1] = ref_cycle[bad_word - 1] + 1;
     replay_run('{0, 1, 2}, 2.0, 20000.0, status);
-    if (!status[19] || !status[6] || int'(status[8:7]) != 1 || int'(status[11:9]) != CAUSE_DOUBLE) begin
-      fail($sformatf("STATUS %h after a double-bit error in noc word %0d", status, bad_word));
-    end
-    for (int d = 0; d < 3; d++) begin
-      check_replay_end(d, -1.0, 0);
+    check_replay_all(0, status, CAUSE_DOUBLE);
+    if (!status[19]) begin
+      fail($sformatf("STATUS %h: ECC_DOUBLE not set after a double-bit error in noc word %0d", status, bad_word));
     end
   endtask
 
@@ -2399,6 +2428,11 @@ module masan_rpe_tb;
       fail("vectors: tests/cases/vectors.hex holds no case");
       return;
     end
+    // The outputs must fall within eight cycles of the end's arrival in mclk, which comes after the first
+    // ended line (the marker at the pins) by three mclk cycles less two cycles of the domain.
+    cpu_vector.end_cycles = 7 + int'($ceil((3.0 * mclk_period - 2.0 * period[0]) / period[0]));
+    noc_vector.end_cycles = 7 + int'($ceil((3.0 * mclk_period - 2.0 * period[1]) / period[1]));
+    mem_vector.end_cycles = 7 + int'($ceil((3.0 * mclk_period - 2.0 * period[2]) / period[2]));
     for (int c = 0; c < cases; c++) begin
       domain = int'(index[c][97:96]);
       word_lines = int'(index[c][31:0]);

@@ -89,6 +89,7 @@ module masan_tb_axi_mem (
   longint      cycle = 0;
   bit          was_reset = 0;
   int          reset_edges = 0;
+  realtime     reset_fall = 0.0;          // an edge in the same time step may not see the reset
   int          read_id = 0;
   bit          b_pending = 0;
   bit          r_pending = 0;
@@ -294,6 +295,10 @@ module masan_tb_axi_mem (
     return -1;
   endfunction
 
+  always @(negedge rst_n) begin
+    reset_fall = $realtime;
+  end
+
   always @(posedge clk) begin
     int choices [$];
     int pick;
@@ -306,7 +311,9 @@ module masan_tb_axi_mem (
         fail($sformatf("AXI valid or ready high in reset: aw %0d w %0d ar %0d b %0d r %0d", awvalid, wvalid,
                        arvalid, bready, rready));
       end
-      reset_edges++;
+      if ($realtime > reset_fall) begin
+        reset_edges++;
+      end
       was_reset = 1;
       write_queue.delete();
       early_beats.delete();

@@ -30,8 +30,6 @@ module masan_tb_domain
   int          write_prob = 128;        // out of 256
   int          read_prob = 128;
   int          active_until = 0;        // domain cycles with traffic
-  int          burst_period = 0;        // on and off traffic when non-zero
-  int          burst_on = 0;
   int          stagger = 0;             // writers take turns of this many domain cycles when non-zero
   real         slip_window = 0.3;       // part of the own period
   bit          playback = 0;            // replay: taps play the record back ahead of the forces
@@ -46,8 +44,6 @@ module masan_tb_domain
   int          errors = 0;
   int          compared = 0;
   int          matched = 0;
-  int          reads = 0;
-  int          writes = 0;
   bit          forces_fell = 0;
   int          fall_cycle = -1;
 
@@ -66,6 +62,7 @@ module masan_tb_domain
   realtime     previous_edge = 0.0;
   realtime     period = 1.0;
   logic [59:0] previous_force = '0;
+  bit          previous_forced = 0;
 
   // LOGS, ONE ENTRY A CLOCK CYCLE FROM CYCLE 0
   logic [59:0] log_tap [$];             // binary live pointers
@@ -85,7 +82,6 @@ module masan_tb_domain
   bit          event_at [int];
   int          ref_note [$];            // pre-advance: its number in the stall; event: 1 if it follows a stall
                                         // and carries an advance over 7
-  bit          quiet_at [int];
 
   initial begin
     for (int i = 0; i < LANES; i++) begin
@@ -122,13 +118,7 @@ module masan_tb_domain
   end
 
   function automatic bit traffic_on(input int n);
-    if (n >= active_until) begin
-      return 0;
-    end
-    if (burst_period > 0 && (n % burst_period) >= burst_on) begin
-      return 0;
-    end
-    return 1;
+    return n < active_until;
   endfunction
 
   function automatic bit wants(input int n, input int lane, input int probability);
@@ -156,11 +146,40 @@ module masan_tb_domain
     cycle_clock.delete();
     compared = 0;
     matched = 0;
-    reads = 0;
-    writes = 0;
     forces_fell = 0;
     fall_cycle = -1;
   endtask
+
+  // PINS OF A FORCED CLOCK CYCLE
+  // Force, match and stall leave through the same number of registers, so a forced pointer moves with its
+  // match on a domain cycle or alone in a stalled cycle. A pointer that moves, or every pointer when the
+  // forces come on, must not have passed the live tap of the same cycle.
+  function automatic void check_pins(input logic [59:0] force_vector);
+    logic [4:0] forced;
+    logic [4:0] live;
+    bit moved;
+    moved = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (!previous_forced || force_vector[5*i +: 5] != previous_force[5*i +: 5]) begin
+        moved = 1;
+        forced = gray2bin(force_vector[5*i +: 5]);
+        live = gray2bin(sync_q[i]);
+        if (5'(forced - live) inside {[5'd1 : 5'd16]}) begin
+          fail($sformatf("cycle %0d lane %0d: forced pointer %0d has passed the live pointer %0d", cycle, i,
+                         forced, live));
+        end
+      end
+    end
+    if (previous_forced) begin
+      if (match && stall) begin
+        fail($sformatf("cycle %0d: match and stall high together", cycle));
+      end else if (match && !moved) begin
+        fail($sformatf("cycle %0d: match with no forced pointer moving", cycle));
+      end else if (moved && !match && !stall) begin
+        fail($sformatf("cycle %0d: a forced pointer moved on a domain cycle without match", cycle));
+      end
+    end
+  endfunction
 
   // ONE DOMAIN CYCLE OF THE QUEUE ENDS
   task automatic domain_cycle();
@@ -230,7 +249,6 @@ module masan_tb_domain
               fail($sformatf("cycle %0d lane %0d: write into a slot not yet read", n, i));
             end
             own[i] = (own[i] + 1) & 31;
-            writes++;
           end
         end else begin
           if (own[i] != lane_bin && wants(n, i, read_prob)) begin
@@ -239,7 +257,6 @@ module masan_tb_domain
               fail($sformatf("cycle %0d lane %0d: read of a slot not yet written", n, i));
             end
             own[i] = (own[i] + 1) & 31;
-            reads++;
           end
         end
       end
@@ -300,11 +317,15 @@ module masan_tb_domain
         if (mode == MODE_RECORD && (|force_en || match)) begin
           fail($sformatf("force_en %b or match %b high in record", force_en, match));
         end
+        if (mode == MODE_REPLAY && &force_en) begin
+          check_pins(force_vector);
+        end
         if (!stall) begin
           domain_cycle();
         end
       end
       previous_force = force_vector;
+      previous_forced = &force_en;
 
       // START EDGE AND RELEASE
       if (release_count == 0 && start) begin
@@ -363,6 +384,22 @@ module masan_tb_domain
       count++;
     end
     return count;
+  endfunction
+
+  // Largest distance by which a live tap was behind its START pointer at the start of replay.
+  function automatic int start_distance(input logic [56:0] start_lo, input logic [56:0] start_hi);
+    logic [4:0] start_pointer;
+    int most;
+    int distance;
+    most = 0;
+    for (int i = 0; i < LANES && log_tap.size() > 0; i++) begin
+      start_pointer = i < 6 ? start_lo[24 + 5*i +: 5] : start_hi[24 + 5*(i-6) +: 5];
+      distance = (int'(start_pointer) - int'(log_tap[0][5*i +: 5])) & 31;
+      if (distance <= 16 && distance > most) begin
+        most = distance;
+      end
+    end
+    return most;
   endfunction
 
   function automatic bit matched_on(input int n);
@@ -432,7 +469,6 @@ module masan_tb_domain
     ref_clock.delete();
     ref_type.delete();
     event_at.delete();
-    quiet_at.delete();
     ref_note.delete();
 
     first = -1;
@@ -523,7 +559,6 @@ module masan_tb_domain
           ref_clock.push_back(k);
           ref_type.push_back(3);
           ref_note.push_back(0);
-          quiet_at[n] = 1;
           last = n;
         end
         stall_words = 0;

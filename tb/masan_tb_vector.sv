@@ -21,6 +21,7 @@ module masan_tb_vector
   int           mode = MODE_IDLE;
   bit           launch = 0;
   bit           stall_free = 1;          // the record vector never stalls, so the block must not
+  int           end_cycles = 7;          // ended clock cycles in which an output may still be high
   bit           at_last_line = 0;
   bit           replay_done = 0;
   int           errors = 0;
@@ -99,7 +100,7 @@ module masan_tb_vector
     expected_ptr = value[60 +: 5*LANES];
     expected_en = value[120 +: LANES];
     if (value[136]) begin
-      if (ended_cycles >= 7 && (force_en != '0 || match || stall)) begin
+      if (ended_cycles >= end_cycles && (force_en != '0 || match || stall)) begin
         fail($sformatf("clock cycle %0d: force_en %b match %0d stall %0d still high %0d cycles after the end",
                        clock_cycle, force_en, match, stall, ended_cycles));
       end
