@@ -309,6 +309,7 @@ module masan_axi_manager (
   logic [2:0][31:0] fill_address;
   logic [2:0][19:0] fill_issued;
   logic [2:0][9:0]  fill_reserved;
+  logic [2:0]       fill_room;           // registered room for one more burst
   logic [5:0]       read_outstanding;
   logic [1:0]       last_fill;
   logic             fill_start;
@@ -321,9 +322,7 @@ module masan_axi_manager (
       logic [1:0] d;
       d = 2'((int'(last_fill) + step) % 3);
       if (!fill_start && replay_q && !arm && fill_enable && ar_in_ready && (ar_count == 3'd0)
-          && (fill_issued[d] != recorded_len[d])
-          && (({1'b0, segment_count[d]} + {1'b0, fill_reserved[d]} + 11'd16) <= {1'b0, segment_pairs[d]})
-          && (read_outstanding != 6'd63)) begin
+          && fill_room[d] && (read_outstanding != 6'd63)) begin
         fill_start = 1'b1;
         fill_start_domain = d;
       end
@@ -382,14 +381,28 @@ module masan_axi_manager (
   end
 
   // A landed beat leaves the reservation a cycle late, which keeps the R
-  // handshake out of the adder. The reservation is one too high for that
-  // cycle, which can only hold a burst back.
+  // handshake out of the adder.
+  //
+  // Whether a domain has room for the next burst is registered from the
+  // segment count of this cycle and the reservation and issue count of the
+  // next, both for a burst issued now and for none, so the choice starts
+  // from flops. A landing pair is then counted once, in the reservation,
+  // and pairs read meanwhile only make the room look smaller.
   for (genvar d = 0; d < 3; d++) begin : g_fill
-    logic issued;
-    logic landed;
-    logic landed_q;
+    logic        issued;
+    logic        landed;
+    logic        landed_q;
+    logic [10:0] held;                   // pairs in the segment or reserved next cycle, before this issue
+    logic        room_idle;
+    logic        room_issued;
+
     assign issued = fill_start && (fill_start_domain == 2'(d));
     assign landed = r_accept && r_known && (r_id[1:0] == 2'(d));
+    assign held = {1'b0, segment_count[d]} + {1'b0, fill_reserved[d]} - {10'd0, landed_q};
+    assign room_idle = (fill_issued[d] != recorded_len[d])
+                    && ((held + 11'd16) <= {1'b0, segment_pairs[d]});
+    assign room_issued = ((fill_issued[d] + 20'd1) != recorded_len[d])
+                      && ((held + 11'd32) <= {1'b0, segment_pairs[d]});
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -397,13 +410,16 @@ module masan_axi_manager (
         fill_issued[d] <= '0;
         fill_reserved[d] <= '0;
         landed_q <= 1'b0;
+        fill_room[d] <= 1'b0;
       end else if (arm) begin
         fill_address[d] <= region_base[d];
         fill_issued[d] <= '0;
         fill_reserved[d] <= '0;
         landed_q <= 1'b0;
+        fill_room[d] <= (recorded_len[d] != 20'd0) && (segment_pairs[d] >= 10'd16);
       end else begin
         landed_q <= landed;
+        fill_room[d] <= issued ? room_issued : room_idle;
         if (issued) begin
           fill_address[d] <= fill_address[d] + 32'd1;
           fill_issued[d] <= fill_issued[d] + 20'd1;
