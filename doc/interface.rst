@@ -479,7 +479,7 @@ segment. A read burst is issued only when the segment has room for all its
 reader takes one pair a cycle, steers it by the segment it was read from
 (never by its tag), and passes the words to the domain's replay FIFO (cpu,
 noc) or straight to the mem scheduler. Each scheduler corrects single-bit
-errors at its entry and holds ``SCHED_DEPTH`` (8) words ahead.
+errors at its entry and holds ``SCHED_DEPTH`` (4) words ahead.
 
 At the start edge the scheduler loads its forced pointers from START_LO and
 START_HI. ``force_en`` is high for every lane of the domain from cycle 0
