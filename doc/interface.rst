@@ -452,7 +452,9 @@ Drop mode
 With ``CTRL.DROP`` set, a domain is never stalled in record. When its
 source has no free entry, its events are discarded and its cycles are
 counted. Once four entries are free again, an OVERFLOW marker with that
-count is written, and the domain's record ends there. Replay ends at that
+count is written, and the domain's record ends there. A stop request seen
+while dropping ends the count on the domain cycle that sees it, and no
+STOP marker is written. Replay ends at that
 marker (see End of replay).
 
 Stop and errors

@@ -1086,7 +1086,8 @@ Decisions taken in the models and the reference model:
 * An OVERFLOW marker stands on the domain cycle of the first discarded
   word, with that word's delta, so replay ends where the record lost
   information. Its payload counts the domain cycles from there to the last
-  one before four entries are free again. A stop request seen while
+  one before four entries are free again, or to the domain cycle that sees
+  a stop request, whichever comes first. A stop request seen while
   dropping is not written.
 * When two breaks come less than 5 ns apart, either may be the one that
   ``STATUS`` records. A scheduler's end request reaches ``mclk`` within one

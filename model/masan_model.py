@@ -287,11 +287,12 @@ def record(domain, runs, stop_cycle, drop=False):
             reference = tuple(live)
             continue
 
-        # drop mode: discarded cycles are counted until four entries are free
+        # drop mode: discarded cycles are counted up to the stop, and the marker waits for four free entries
         if drop_first is not None:
             if source == RUNNING:
                 return close(OVERFLOW, drop_first, clock, drop_delta, min(dropped_cycles, OVERFLOW_LIMIT))
-            dropped_cycles += 1
+            if cycle <= stop_cycle:
+                dropped_cycles += 1
             continue
 
         advances = []

@@ -892,6 +892,7 @@ module masan_rpe_tb;
     int kind;
     int first_pad;
     int after_ack;
+    int last_counted;
     int stall_faults;
     int most_pre_words;
     string name;
@@ -1013,6 +1014,20 @@ module masan_rpe_tb;
       if (count < ref_data.size() && marker_cycle != ref_cycle[count]) begin
         fail($sformatf("%s: OVERFLOW at cycle %0d, the first dropped word is of cycle %0d", name, marker_cycle,
                        ref_cycle[count]));
+      end
+      // The count ends at the latest on the domain cycle that saw a stop written during this record.
+      if (log_time.size() > 0 && stop_ack_time >= log_time[0]) begin
+        last_counted = marker_cycle + int'(data[53:24]) - 1;
+        after_ack = 0;
+        for (int n = 0; n <= last_counted; n++) begin
+          if (n >= cycle_clock.size() || log_time[cycle_clock[n]] > stop_ack_time) begin
+            after_ack++;
+          end
+        end
+        if (after_ack > 16) begin
+          fail($sformatf("%s: OVERFLOW counts cycles %0d to %0d, %0d of them after the stop write was acknowledged",
+                         name, marker_cycle, last_counted, after_ack));
+        end
       end
     end
     if (kind == KIND_ERROR && data[53:24] != error_bits) begin
@@ -1266,14 +1281,25 @@ module masan_rpe_tb;
 
   task automatic do_measure_replay(input realtime from_time, input realtime to_time);
     int words;
+    int domain_words;
+    int cycles;
+    int stalled;
     words = 0;
     for (int d = 0; d < 3; d++) begin
       fetch(d, 0);
+      domain_words = 0;
+      cycles = 0;
+      stalled = 0;
       for (int k = 0; k < log_time.size(); k++) begin
-        if (log_applied[k] && log_time[k] >= from_time && log_time[k] < to_time) begin
-          words++;
+        if (log_time[k] >= from_time && log_time[k] < to_time) begin
+          domain_words += int'(log_applied[k]);
+          cycles++;
+          stalled += int'(log_stall[k]);
         end
       end
+      $display("replay window: domain %0d applied %0d words in %0d clock cycles, %0d of them stalled", d,
+               domain_words, cycles, stalled);
+      words += domain_words;
     end
     replay_rate = words / ((to_time - from_time) / mclk_period);
   endtask
@@ -1704,9 +1730,11 @@ module masan_rpe_tb;
     replay_run('{2, 1, 0}, 4.7, 20000.0, status);
     check_replay_all(1, status, CAUSE_STOP);
 
-    // STOP IN MID-TRAFFIC
+    // STOP IN MID-TRAFFIC, FULL LOAD
+    // The replay is closed loop: a word that waits on another domain's pointer also waits for that domain's
+    // cycle, its crossing and the readiness lag. Its rate is printed for reference.
     start_soc();
-    set_all_traffic(32'h1234, 180, 200, 1.0e9);
+    set_all_traffic(32'h1234, 256, 256, 1.0e9);
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
     launch_in_order(1, 2, 0, 3.7);
@@ -1717,6 +1745,12 @@ module masan_rpe_tb;
     check_all_records("record mid-traffic");
     replay_run('{0, 2, 1}, 1.3, 20000.0, status);
     check_replay_all(0, status, CAUSE_STOP);
+    if (end_time - launch_time[1] > 1000.0) begin
+      measure_replay(launch_time[1] + 300.0, end_time - 200.0);
+      $display("FIGURE closed_loop_replay_events_per_cycle %0.3f", replay_rate);
+    end else begin
+      $display("closed-loop replay ended %0.0f ns after the last start, too soon to measure", end_time - launch_time[1]);
+    end
 
     // STOP WRITTEN IN MID-REPLAY
     // The write takes effect in mclk between its request and its acknowledge.
@@ -1876,6 +1910,33 @@ module masan_rpe_tb;
     end else begin
       fail("drop replay: no domain reached its closing marker");
     end
+
+    // STOP WHILE DROPPING
+    // The AXI4 subordinate holds every channel from the arm on, so the ring and the FIFOs fill and every
+    // domain drops. Each OVERFLOW then waits for the hold to end, and STOP arrives in the meantime. Segments
+    // of two bursts fill within a few hundred cycles, and the light traffic drops only once they are full.
+    restart_domains();
+    seg_size = '{2, 2, 2};
+    write_config(0);
+    set_all_traffic(32'hD80A, 16, 16, 1.0e9);
+    begin_run(MODE_RECORD);
+    axi.held = 1;
+    arm(CTRL_REC_ARM | CTRL_DROP);
+    launch_in_order(1, 2, 0, 1.3);
+    #1500.0;
+    request_stop();
+    #1500.0;
+    axi.held = 0;
+    wait_disarmed(10000.0, "drop record stopped while dropping");
+    read_recorded_len();
+    reg_read(REG_STATUS, status);
+    for (int d = 0; d < 3; d++) begin
+      if (!status[23 + d]) begin
+        fail($sformatf("drop mode with the AXI4 channels held: domain %0d did not drop, STATUS %h", d, status));
+      end
+      check_record(d, KIND_OVERFLOW, 0, '0);
+    end
+    seg_size = '{12, 10, 10};
   endtask
 
   task automatic test_stalls();
@@ -2052,10 +2113,34 @@ module masan_rpe_tb;
              all_errors() == errors_before ? "PASS" : "FAIL");
     record_with_reset(2);
     record_with_reset(3);
+
+    // CPU RESET OVER THE END OF A RECORD
+    // crst_n falls under full traffic, so the mclk side of the cpu record FIFO holds words, and rises just
+    // before the next arm. The arm reaches mclk about 20 ns after reg_req rises, and the FIFO sides finish
+    // their flush some 10 ns after crst_n rises, so releasing it 13 ns after the request lets the arm meet
+    // the end of the flush. A word left from the last record would then lead the new cpu record.
+    restart_domains();
+    set_all_traffic(32'hAB20, 256, 256, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(1, 2, 0, 1.9);
+    #(1200.0 + $urandom_range(2000, 0) / 1000.0);
+    hold_domain_logic(0);
+    crst_n = 1'b0;
+    #100.0;
+    request_stop();
+    wait_disarmed(5000.0, "record ended with crst_n held");
     restart_domains();
     set_all_traffic(32'hAB10, 150, 180, 1500.0);
     begin_run(MODE_RECORD);
-    arm(CTRL_REC_ARM);
+    fork
+      arm(CTRL_REC_ARM);
+      begin
+        @(posedge reg_req);
+        #13.0;
+        crst_n = 1'b1;
+      end
+    join
     launch_in_order(2, 1, 0, 1.7);
     quiet_tail(200, 20000.0);
     request_stop();

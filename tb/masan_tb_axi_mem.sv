@@ -36,6 +36,7 @@ module masan_tb_axi_mem (
   int          ready_probability = 224;   // out of 256
   int          gap_period = 0;            // cycles between refresh gaps, 0 for none
   int          gap_length = 300;
+  bit          held = 0;                  // every channel waits, as in a refresh that does not end
   int          response_delay = 12;       // first B or R beat after this many cycles
   logic [39:0] region_base [3];
   int          region_bursts [3];         // bursts that may be written
@@ -136,6 +137,9 @@ module masan_tb_axi_mem (
   endfunction
 
   function automatic bit in_gap();
+    if (held) begin
+      return 1;
+    end
     if (gap_period <= 0) begin
       return 0;
     end

@@ -169,6 +169,17 @@ def test_stop_while_dropping_is_not_written():
     assert recording.data[3:] == [PAD_MEM] * 29
 
 
+def test_stop_while_dropping_ends_the_count():
+    # cycle 7 is discarded, the stop is seen on cycle 8, and four entries are free only on cycle 14
+    script = {10: (FULL, {2: 1})}
+    script.update({clock: (FULL, {}) for clock in range(11, 17)})
+    recording = model.record(MEM, script_taps(script, [0] * 8, 24), stop_cycle=8, drop=True)
+    marker = recording.data[2]
+    assert (marker & 0x3, marker >> 18 & 0xF) == (3, model.OVERFLOW)
+    assert marker >> 24 & (1 << 30) - 1 == 2
+    assert recording.close_cycle == 7
+
+
 def test_stall_in_drop_mode_is_refused():
     with pytest.raises(model.ModelError):
         model.record(MEM, script_taps({5: (HOLD, {})}, [0] * 8, 12), stop_cycle=4, drop=True)
