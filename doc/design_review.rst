@@ -1,17 +1,17 @@
 Masan-RPE design review
 =======================
 
-The plan was reviewed against the requirements before design work began, by
-readers who had no part in it and worked concrete cases through it. Rows D1
-to D10 and L1 to L11 are what they reported. Rows R1 to R5 come from a second
-review of the plan, which worked five more cases through it, and rows R6 to
-R9 from writing the specification. Every row is fixed in the plan, or gives
-the reason for no change. Where a fix is a rule at the ports or registers,
-the Masan-RPE interface note states it.
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Rows D1 to D10 and L1 to L11 are its
+findings. Rows R1 to R5 come from a second review of the plan, which worked
+five more cases through it, rows R6 to R9 from writing the specification,
+and rows R10 and R11 from the protocol models and the bench. Every row is
+fixed in the plan, or gives the reason for no change. Where a fix is a rule
+at the ports or registers, the Masan-RPE interface note states it.
 
 The last column names the run or check that covers each row. For R1 to R5
 the bench run also prints ``CASE n PASS`` or ``CASE n FAIL`` from a directed
-check of that row. Results are kept in the runs table, not here.
+check of that row. Bench results are kept in ``runs/bench.rst``, not here.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +304,30 @@ check of that row. Results are kept in the runs table, not here.
        SoC raises it only afterwards.
      - bench run ``start`` (register accesses moved by random ``rclk``
        delays), result in the runs table
+   * - R10
+     - In replay a queue already holds 16 unread entries when its reader's
+       start edge comes. Its live pointer then leads the START value by 16,
+       which the 5-bit compare can't tell from an empty queue, so the domain
+       is held in cycle 0 for good.
+     - medium
+     - No change to the block, since no compare on 5-bit pointers can tell
+       the two apart. The interface gives the SoC a rule instead: start a
+       writing domain no more than 15 writes ahead of the domains that read
+       its queues.
+     - protocol models (broken variant FULL_AT_CYCLE0 in both) and the
+       reference model's test of a full queue before cycle 0
+   * - R11
+     - Closed-loop replay of a saturated record, where every domain moves
+       its queue ends only as the forced pointers let it, runs at about
+       0.56 event words a ``mclk`` cycle, against 1.0 in record. Almost
+       every word waits on another domain's pointer, and each wait costs the
+       crossing's synchronizer plus the five-cycle readiness lag, summed
+       over each round trip between domains. Replay stays exact.
+     - low
+     - Open. The block itself delivers 1.2 words a cycle when the live
+       pointers are ahead (workload run), so the pace is set by the
+       readiness lag, which is fixed by the output latencies. A saturated
+       record takes about 1.8 times its recording time to replay. A shorter
+       lag was not tried.
+     - bench run ``replay`` (``FIGURE closed_loop_replay_events_per_cycle``,
+       not gated)
