@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/pair_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_supply.tcl
 export SKIP_REPORT_METRICS ?= 0
 
@@ -58,6 +59,10 @@ export SKIP_REPORT_METRICS ?= 0
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export MASAN_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export MASAN_OFFSETS = $(PROJECT_DIR)/flow/offsets.csv
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl

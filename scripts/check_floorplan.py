@@ -200,7 +200,7 @@ def check_pins(block):
 
 # SCAN CHAINS
 def clock_root(net):
-    for _ in range(8):
+    for _ in range(24):
         if net is None:
             return None
         if net.getBTerms():

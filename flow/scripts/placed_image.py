@@ -16,7 +16,7 @@ OUTLINE = (0, 0, 0)
 
 
 def clock_root(net):
-    for _ in range(8):
+    for _ in range(24):
         if net is None:
             return None
         if net.getBTerms():
