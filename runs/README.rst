@@ -1,0 +1,114 @@
+Runs
+====
+
+Each run of the flow that decided something is listed here, failed ones
+too, with a short record of its own. Figures are at SS (slow corner, 5%
+derates, 10% on the macros, the locked uncertainty) from the flow's
+reports. Placement figures use ideal clocks and placement parasitics.
+WNS and TNS are in ps. The RTL column gives the commit, or the commit
+that followed the working tree a run was made from. Runs c01 and c02 are
+the CI command (``.ci/run``) on a fresh clone, 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells
+     - WNS mclk / cclk / nclk / rclk
+     - TNS mclk / cclk
+     - hold
+     - overflow
+     - DRC
+     - area um2 (util.)
+   * - r01
+     - e605b22
+     - synthesis
+     - 68,585
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 12,524 with macros
+   * - r03
+     - before 779bb26
+     - global placement, failed (GPL-0307)
+     - 52,970 (synthesis)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+   * - r04
+     - before 779bb26
+     - detailed placement
+     - 54,872
+     - -45.5 / -99.3 / +129.1 / +782.4
+     - -153.2 / -599.3
+     - not run
+     - 0.38% tiles in placement
+     - not run
+     - 8,180.9 (51.45%)
+   * - r05
+     - before 779bb26
+     - global placement, failed (GPL-0307)
+     - 46,737 (synthesis)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+   * - r06
+     - before 779bb26
+     - detailed placement
+     - 50,879
+     - -14.7 / -101.3 / +137.6 / +784.8
+     - -33.5 / -201.7
+     - not run
+     - not read
+     - not run
+     - 7,897.1 (52.16%)
+   * - r08
+     - before 779bb26
+     - clock tree and repair
+     - 64,611
+     - -0.1 / -3.6 / +101.1 / >+690
+     - not read
+     - +18.9 / +15.4 / +6.7 at FF
+     - not run
+     - not run
+     - 9,154.5 (57.8%)
+   * - r09
+     - before 779bb26
+     - global route, stopped
+     - 56,875
+     - -1.6 / -2.4 / +101.1 / >+690
+     - not read
+     - +19.6 / +15.4 / +6.7 at FF
+     - 0 (21% usage)
+     - not run
+     - 8,590.4 (55.3%)
+   * - c01
+     - 8690ce8
+     - detailed placement (CI, 34.5 min, passed)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - c02
+     - 90620b6
+     - detailed placement (CI with mutants, 39.9 min, passed)
+     - 48,617 (synthesis 44,843)
+     - +29.2 / +57.8 / +286.2 / +735.4
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 7,529 cells, 3,745 macros (52.00%)
