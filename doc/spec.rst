@@ -524,9 +524,9 @@ synthesis gives.
      - about 164 by 102.5 um
      -
 
-The first syntheses of the full RTL give about 11,600 flops and 7,300 um2 of
-cells, well above this estimate, and the floorplan script sizes the core to
-about 192 by 120 um from them (runs table). The checks of macro spacing and
+The full RTL gives about 11,500 flops and 7,500 um2 of cells, well above
+this estimate. In run c02 (runs table) the floorplan script sized the core
+to 21,680 um2 with the macros from them, and placement reached 52.00%. The checks of macro spacing and
 pin pitch below are made at the smaller outline, so they hold at the larger
 one as well.
 
