@@ -12,7 +12,7 @@ SIGNOFF_OUT = build/signoff
 ci: bench test-model place test-check-floorplan test-check-stage metrics-place
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 test-model:
 	python3 -m pytest -q tests

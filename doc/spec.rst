@@ -808,6 +808,15 @@ macro pin on a leaf buffer would also delay that buffer's flops by about
 Hold is repaired at SS and FF together, and hold buffers must stay under 8%
 of standard-cell area, about 400 um2 at the estimate above.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit df34d76. Its bench runs, gate-level runs on
+the synthesis netlist, mutants and coverage pass, and placed timing met
+at SS on every clock (run c02). From this commit on, coverage is part of
+CI, and every later RTL change names the report, review finding or
+failing test that calls for it.
+
 Test
 ----
 
