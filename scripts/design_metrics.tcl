@@ -2,7 +2,9 @@
 # openroad -exit scripts/design_metrics.tcl, with METRICS_ODB and
 # METRICS_STAGE (place or cts) set. METRICS_SDC, METRICS_OFFSETS and
 # METRICS_SPEF, where set and not empty, replace constraints/func.sdc,
-# flow/offsets.csv and the placement estimate of the wires.
+# flow/offsets.csv and the placement estimate of the wires. METRICS_CORNER
+# (SS or FF) chooses the Liberty corner, and METRICS_SCHEDULE names a file
+# that gets one row for each scheduled endpoint.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -11,9 +13,13 @@ proc setting {name default} {
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [setting METRICS_CORNER SS]
+if {$corner ni {SS FF}} {
+  error "METRICS_CORNER must be SS or FF"
+}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
+    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
       read_liberty $library
     }
   }
@@ -33,6 +39,15 @@ proc judge {item passed text} {
     incr failures
   }
   puts "[expr {$passed ? "PASS" : "FAIL"}] $item: $text"
+}
+
+# The clock targets hold at SS. At FF the same figures are reported only.
+proc judge_clock {item passed text} {
+  if {$::corner eq "SS"} {
+    judge $item $passed $text
+  } else {
+    puts "INFO $item: $text"
+  }
 }
 
 # CELL COUNT AND AREAS
@@ -161,6 +176,7 @@ foreach macro $macros {
 set table [open [setting METRICS_OFFSETS flow/offsets.csv]]
 gets $table
 set planned {}
+set reasons {}
 set line_number 1
 while {[gets $table line] >= 0} {
   incr line_number
@@ -182,6 +198,7 @@ while {[gets $table line] >= 0} {
     dict for {pin time} [dict get [set $group] $clock] {
       if {$pin eq $endpoint || [string match $endpoint $pin]} {
         dict set planned $clock $pin $plan
+        dict set reasons $clock $pin [string trim $reason]
         incr matched
       }
     }
@@ -193,8 +210,9 @@ while {[gets $table line] >= 0} {
 close $table
 
 # INSERTION, SKEW AND OFFSETS BY DOMAIN
-# Every figure is a late arrival at SS. The insertion limit holds for mclk,
+# Every figure is a late arrival at the chosen corner. The insertion limit holds for mclk,
 # cclk and nclk, and skew and offsets for every domain.
+set schedule {}
 foreach clock {mclk cclk nclk rclk} {
   if {![dict exists $sinks $clock]} {
     judge "clocks/$clock" 0 "no register is reached by $clock"
@@ -206,7 +224,7 @@ foreach clock {mclk cclk nclk rclk} {
   }
   set latest [tcl::mathfunc::max {*}$all]
   if {$clock ne "rclk"} {
-    judge "insertion/$clock" [expr {$latest <= 350.0}] [format "%.1f ps at the latest of %d sinks, limit 350 ps" $latest [llength $all]]
+    judge_clock "insertion/$clock" [expr {$latest <= 350.0}] [format "%.1f ps at the latest of %d sinks, limit 350 ps" $latest [llength $all]]
   }
 
   set free {}
@@ -221,7 +239,7 @@ foreach clock {mclk cclk nclk rclk} {
   }
   set skew [expr {[tcl::mathfunc::max {*}$free] - [tcl::mathfunc::min {*}$free]}]
   set mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-  judge "skew/$clock" [expr {$skew <= 80.0}] [format "%.1f ps over %d registers away from scheduled endpoints (mean %.1f ps), limit 80 ps" \
+  judge_clock "skew/$clock" [expr {$skew <= 80.0}] [format "%.1f ps over %d registers away from scheduled endpoints (mean %.1f ps), limit 80 ps" \
     $skew [llength $free] $mean]
 
   foreach group {macro_pins sinks} {
@@ -232,13 +250,21 @@ foreach clock {mclk cclk nclk rclk} {
       set offset [expr {$time - $mean}]
       if {[dict exists $planned $clock $pin]} {
         set plan [dict get $planned $clock $pin]
-        judge "offset/$pin/$clock" [expr {abs($offset) <= 120.0 && abs($offset - $plan) <= 15.0}] \
+        judge_clock "offset/$pin/$clock" [expr {abs($offset) <= 120.0 && abs($offset - $plan) <= 15.0}] \
           [format "%.1f ps, plan %.1f ps, limits 120 ps and 15 ps from plan" $offset $plan]
+        lappend schedule [format "%s,%s,%s,%.1f,%.1f,%s" $pin $clock $corner $plan $offset [dict get $reasons $clock $pin]]
       } elseif {$group eq "macro_pins"} {
         judge "offset/$pin/$clock" 0 [format "%.1f ps with no planned offset" $offset]
       }
     }
   }
+}
+
+set schedule_file [setting METRICS_SCHEDULE ""]
+if {$schedule_file ne ""} {
+  set output [open $schedule_file w]
+  puts $output [join $schedule \n]
+  close $output
 }
 
 puts [expr {$failures ? "design_metrics: FAIL, $failures items" : "design_metrics: PASS"}]
