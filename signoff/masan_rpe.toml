@@ -39,3 +39,51 @@ scheme = "other"
 from = ["mrst_n", "crst_n", "nrst_n", "rrst_n"]
 modes = ["shift"]
 reason = "test_mode passes each raw reset pin past its synchronizer, so the tester drives the register resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpu_record_fifo.read_gray", "u_cpu_record_fifo.write_gray", "u_noc_record_fifo.read_gray", "u_noc_record_fifo.write_gray", "u_noc_record_fifo.read_pointer", "u_noc_record_fifo.write_pointer", "u_cpu_replay_fifo.read_gray", "u_cpu_replay_fifo.write_gray", "u_cpu_replay_fifo.read_pointer", "u_cpu_replay_fifo.write_pointer", "u_noc_replay_fifo.read_gray", "u_noc_replay_fifo.write_gray", "u_noc_replay_fifo.read_pointer", "u_noc_replay_fifo.write_pointer"]
+reason = "FIFO pointers cross in Gray code, one bit changing a push or pop, each bit into a two-flop masan_sync on the far clock; synthesis merges the top Gray bit with the binary pointer's, which is why some binary pointers appear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpu_record_fifo.u_read_flush.state", "u_cpu_record_fifo.u_write_flush.state", "u_noc_record_fifo.u_read_flush.state", "u_noc_record_fifo.u_write_flush.state", "u_cpu_replay_fifo.u_read_flush.state", "u_cpu_replay_fifo.u_write_flush.state", "u_noc_replay_fifo.u_read_flush.state", "u_noc_replay_fifo.u_write_flush.state"]
+reason = "the FIFO reset handshake steps RUN, BLOCK, CLEAR and DONE in Gray order, so one bit changes a step, each into a two-flop masan_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpu_assembler.ended", "u_cpu_assembler.lane_fault", "u_cpu_assembler.overflow", "u_cpu_link.running_q", "u_cpu_link.replaying_q", "u_cpu_scheduler.ecc_corrected", "u_cpu_scheduler.ecc_double", "u_cpu_scheduler.end_req", "u_cpu_scheduler.end_cause", "u_noc_assembler.ended", "u_noc_assembler.lane_fault", "u_noc_assembler.overflow", "u_noc_link.running_q", "u_noc_link.replaying_q", "u_noc_scheduler.ecc_corrected", "u_noc_scheduler.ecc_double", "u_noc_scheduler.end_req", "u_noc_scheduler.end_cause"]
+reason = "domain status levels into mclk; each holds until the next arm, and masan_regs reads END_CAUSE two mclk cycles after END_REQ, when the cause bits have settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpu_link.echo", "u_cpu_link.snapshot_toggle", "u_cpu_link.taken_toggle", "u_noc_link.echo", "u_noc_link.snapshot_toggle", "u_noc_link.taken_toggle", "u_reg_port.cross_req", "u_reg_port.cross_ack"]
+reason = "toggles and levels of the counter snapshot, arm echo and register-port four-phase handshakes, each into a two-flop masan_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.domain_config"]
+reason = "configuration bits into cclk and nclk; writes are ignored while a run is active, so the bits are static whenever a domain uses them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cpu_link.domain_up", "u_noc_link.domain_up", "u_noc_link.mclk_up"]
+reason = "levels that follow a domain's reset synchronizer and tell the other side that the domain is up, each into a reset-style two-flop chain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cpu_link.snapshot", "u_noc_link.snapshot"]
+to = ["u_cpu_link.events_m", "u_cpu_link.stalls_m", "u_noc_link.events_m", "u_noc_link.stalls_m"]
+reason = "counter snapshots are held in the domain until the mclk side loads them on the synchronized snapshot toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.we_q"]
+to = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_we"]
+reason = "register-port request fields are held in rclk from reg_req until the acknowledge, and mclk loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data is held in mclk until the request falls, and rclk loads it on the synchronized acknowledge"
