@@ -112,3 +112,13 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not run
      - not run
      - 7,529 cells, 3,745 macros (52.00%)
+   * - c03
+     - fc86203
+     - detailed placement (CI with coverage and mutants, 37.8 min, passed)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
