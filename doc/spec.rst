@@ -116,8 +116,10 @@ and ties included, fill and decap excluded. Synthesis of the same RTL gave
 assume 5% growth from placement to routing (clock-tree and hold buffers).
 That puts depth 4 at about 48,600 routed instances, depth 7 at 50,500 and
 depth 8 at 51,100. The workload run still reaches one word a cycle at
-depth 4 (replay 1.206 events a cycle). The measured routed count is in the
-runs table.
+depth 4 (replay 1.206 events a cycle). Run r10 then measured 49,149
+placed cells and 54,999 after the clock tree and hold repair, a growth of
+12% rather than 5%. The routed count will therefore lie near 55,000, above
+the plan even at the smallest depth allowed.
 
 Clocks, modes and resets
 ------------------------
