@@ -87,3 +87,23 @@ scheme = "qualified"
 from = ["u_reg_port.rdata_hold"]
 to = ["u_reg_port.reg_rdata"]
 reason = "read data is held in mclk until the request falls, and rclk loads it on the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]"]
+reason = "every burst is 256 bytes and starts on a 256-byte boundary, so the low eight address bits are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_arlen", "axi_awsize", "axi_arsize", "axi_awburst", "axi_arburst", "axi_wstrb"]
+reason = "every burst is INCR, 16 beats of 16 bytes, with every write strobe set (interface note, AXI4 manager)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid[2]", "axi_awid[3]", "axi_arid[2]", "axi_arid[3]"]
+reason = "the ID is the domain number, 0 to 2, so its upper two bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "bit 1 of a response marks SLVERR and DECERR; bit 0 alone (EXOKAY) is never asked for, since the manager issues no exclusive access"
