@@ -21,6 +21,9 @@ from ``signoff/masan_rpe.toml`` in that line alone.
    * - equiv
      - pass, 6 of 6
      - compared with ``scan_en`` at 0; scan outputs not compared
+   * - gatesim
+     - pass, 24 of 24
+     - every bench run on the synthesis netlist and on the netlist of this database, from three random starts and from all ones
    * - placement
      - pass, 4 of 4
      -

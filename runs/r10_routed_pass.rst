@@ -86,6 +86,6 @@ The output hold miss on ``axi_wdata`` comes from the W-slice output
 registers being clocked earlier than the mean arrival that the output
 budget counts from. It was not repaired in this run.
 
-Detailed routing started at 21:17. Its first pass left 18,724 violations,
-and the second pass was still running when this record was written, so no
-routed database, GDS or sign-off run exists for r10.
+Detailed routing started at 21:17. Its first pass left 18,724 violations
+and its second 1,958. The third pass was still running when this record
+was written, so no routed database, GDS or sign-off run exists for r10.
