@@ -19,7 +19,7 @@ AFTER_SYNTH = $(foreach file,$(wildcard $(CURDIR)/rtl/*.sv),-o $(file)) DONT_USE
 CHECK_STAGE = python3 scripts/check_stage.py $(FLOW_CHECKS)
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
 
-.PHONY: synth floorplan place early route final check-floorplan test-check-floorplan test-check-stage placed-image
+.PHONY: synth floorplan place early route final check-floorplan test-check-floorplan test-check-stage placed-image placed-timing
 
 # Logic is mapped to LVT only. Flops come out RVT from the scan swap, and
 # SLVT is left to timing repair.
@@ -64,6 +64,16 @@ test-check-stage:
 	$(CHECK_STAGE) $(FLOW_RESULTS)/3_place.odb tests/cases/unmatched_clock_port.sdc \
 	  > $(FLOW_CHECKS)/unmatched_port.txt; test $$? -eq 1
 	grep -q "^FAIL unmatched_clock_port.sdc: sdc: .*mclk_in" $(FLOW_CHECKS)/unmatched_port.txt
+
+# SLACK BY CLOCK
+# Setup at SS on the placed database, ideal clocks, with the signed-off
+# functional constraints.
+placed-timing:
+	mkdir -p $(FLOW_CHECKS)
+	TIMING_ODB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=constraints/func.sdc \
+	  TIMING_REPORT=$(FLOW_CHECKS)/clock_timing_place.txt \
+	  openroad -no_splash -exit -threads $(NUM_CORES) flow/scripts/clock_timing.tcl
+	cat $(FLOW_CHECKS)/clock_timing_place.txt
 
 # PICTURE
 placed-image:

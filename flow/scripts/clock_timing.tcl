@@ -2,7 +2,8 @@
 # openroad -exit flow/scripts/clock_timing.tcl, with TIMING_ODB, TIMING_SDC
 # and TIMING_REPORT set. Setup is read at SS and hold at FF (TIMING_CORNER
 # FF); with TIMING_TREE set the clocks are propagated through the built
-# tree. Paths are grouped by their capture clock.
+# tree, and TIMING_SPEF gives routed parasitics. Paths are grouped by their
+# capture clock.
 set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
 set check [expr {$corner eq "FF" ? "min" : "max"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -18,11 +19,16 @@ if {[info exists ::env(TIMING_TREE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(TIMING_SDC)
-source $platform/setRC.tcl
-if {[info exists ::env(TIMING_TREE)]} {
-  set_wire_rc -clock -layer M5
+# Routed parasitics from TIMING_SPEF where given, else the placement estimate
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  source $platform/setRC.tcl
+  if {[info exists ::env(TIMING_TREE)]} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 set report [open $::env(TIMING_REPORT) w]
 foreach clock {mclk cclk nclk rclk} {
