@@ -124,11 +124,11 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not read
    * - r10
      - df34d76
-     - detailed route, second pass (1,958 violations), not finished
-     - 49,149 placed, 54,999 after the tree
-     - +28.3 / +57.8 / +286.8 / +735.7 placed; +0.81 worst at global route
-     - 0 / 0 at global route
-     - -7.6 on ``axi_wdata`` outputs at FF after the tree
+     - GDS (routed, filled, extracted)
+     - 49,149 placed, 55,337 routed
+     - +2.6 / +16.8 / +270.2 / +728.1 routed
+     - not read
+     - +16.4 / +15.0 / +17.6 / +20.4 at FF, routed
      - 0 (21.76% usage)
-     - 1,958 after the second pass
-     - 8,363.0 (55.85%) after the tree
+     - 0 after detailed route
+     - 8,388.9 (55.97%) routed

@@ -1,4 +1,4 @@
-r10: the frozen RTL from synthesis to detailed routing
+r10: the frozen RTL from synthesis to GDS
 ======================================================
 
 r10 ran the flow in one pass from a clean synthesis of df34d76 (the RTL
@@ -86,6 +86,36 @@ The output hold miss on ``axi_wdata`` comes from the W-slice output
 registers being clocked earlier than the mean arrival that the output
 budget counts from. It was not repaired in this run.
 
-Detailed routing started at 21:17. Its first pass left 18,724 violations
-and its second 1,958. The third pass was still running when this record
-was written, so no routed database, GDS or sign-off run exists for r10.
+Detailed routing started at 21:17 and took 2 hours 22 minutes. Its passes
+left 18,724, then 1,958 violations, and it ended with none. Fill, the
+merged GDS, the SPEF and the final netlist followed. ``routed.png`` shows
+the cells of the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, extracted SPEF, ``func.sdc``)
+     - mclk
+     - cclk
+     - nclk
+     - rclk
+   * - setup WNS at SS (ps)
+     - +2.6
+     - +16.8
+     - +270.2
+     - +728.1
+   * - hold WNS at FF (ps)
+     - +16.4
+     - +15.0
+     - +17.6
+     - +20.4
+
+The routed database holds 55,337 standard cells (8,388.9 um2, 55.97% with
+the macros), with hold buffers at 2.93% of cell area and SLVT at 0.83%. The
+``mclk`` tree reads 371.8 ps of insertion and 101.1 ps of skew, both still
+over their limits, and the NoC replay FIFO's read clock lands at -75.4 ps
+against a plan of -60, 0.4 ps outside the tolerance. 25 pins exceed the
+320 ps Liberty slew limit (worst 344.9 ps) on the write-pair nets and a
+50-load pair-select net, since no slew repair follows detailed routing.
+These figures are from our own timing script and the flow's reports, not
+from a sign-off run.
