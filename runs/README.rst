@@ -124,7 +124,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not read
    * - r10
      - df34d76
-     - GDS (routed, filled, extracted)
+     - GDS and whole sign-off run (SIGNOFF FAIL, 24 checks pass)
      - 49,149 placed, 55,337 routed
      - +2.6 / +16.8 / +270.2 / +728.1 routed
      - not read
