@@ -58,3 +58,9 @@ insertion and skew: the tree reaches the north-east corner late and the
 write-pair nets run across both channels without repair after routing.
 The record check needs ``runs/signoff.csv``, which a ``--record`` run
 writes. It was not made.
+
+Our own checks on the final netlist (``make scan-flush``, ``make
+reset-unknowns`` with ``6_final.v``) passed: all 11,541 scan flops lie on
+the eight chains and each chain flushed its pattern after its length
+(1,898 to 1,899 cycles on ``mclk``, 967 on ``cclk``, 1,934 on ``nclk``, 80
+on ``rclk``), and no control output was unknown after any reset.
