@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include scripts/checks.mk
+-include scripts/views.mk
 
 SIGNOFF_OUT = build/signoff
 
@@ -24,9 +25,11 @@ model:
 # Whole sign-off from a clean checkout: the flow to GDS, the whole signoff
 # run, our own checks on the final netlist and routed database, and the
 # generated views of runs/ (offset schedule, routed picture)
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
+SIGNOFF_RECORD ?=
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/masan_rpe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/masan_rpe || status=1; \
 	$(MAKE) --no-print-directory -k checks RESET_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory offset-schedule routed-image || status=1; \
 	exit $$status

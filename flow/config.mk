@@ -38,7 +38,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+# The outline is fixed from the frozen netlist (specification, Area and
+# outline), on the 0.054 um site and 0.27 um row grid.
+export DIE_AREA = 0 0 190.674 121.230
+export CORE_AREA = 2.160 2.160 188.514 119.070
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/io.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

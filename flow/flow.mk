@@ -1,6 +1,8 @@
 # OPENROAD-FLOW-SCRIPTS STAGES
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Sign-off builds run every stage on 12 threads, since a stage repeats exactly
+# only at one thread count. CI sets its own count on the command line.
+NUM_CORES = 12
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/masan_rpe/base
 FLOW_CHECKS = $(FLOW_WORK)/checks
@@ -19,7 +21,7 @@ AFTER_SYNTH = $(foreach file,$(wildcard $(CURDIR)/rtl/*.sv),-o $(file)) DONT_USE
 CHECK_STAGE = python3 scripts/check_stage.py $(FLOW_CHECKS)
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
 
-.PHONY: synth floorplan place early route final check-floorplan test-check-floorplan test-check-stage placed-image routed-image placed-timing
+.PHONY: synth floorplan place early route eco final check-floorplan test-check-floorplan test-check-stage placed-image routed-image placed-timing
 
 # Logic is mapped to LVT only. Flops come out RVT from the scan swap, and
 # SLVT is left to timing repair.
@@ -42,7 +44,22 @@ early:
 route: place
 	$(ORFS) $(AFTER_SYNTH) route
 
-final: route
+# POST-ROUTE ECO
+# Extraction runs in a session of its own that writes no database, because
+# extract_parasitics rewrites every routed wire and loses the router's patches.
+# The ECO session reads that SPEF for both corners, repairs, reroutes only the
+# nets it touched and hands its database to the final stage as 6_1_fill.
+ECO_RUN = $(ORFS) $(AFTER_SYNTH) run
+eco: route
+	rm -f $(FLOW_RESULTS)/5_4_eco.spef $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -s $(FLOW_RESULTS)/5_4_eco.spef
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+
+final: eco
 	$(ORFS) $(AFTER_SYNTH) finish
 
 # FLOORPLAN CHECK

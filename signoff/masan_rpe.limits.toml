@@ -101,3 +101,9 @@ min = 1.0
 [[goal]]
 figure = "bench_replay_events_per_cycle"
 min = 1.0
+
+# OUTLINE, FROZEN WITH THE RTL
+# 52% starting utilization of the frozen netlist, 1.6 to 1, east to west
+[[goal]]
+figure = "die_area_um2"
+max = 23120

@@ -8,12 +8,14 @@
 # at 227 ps while the domain ran from 259 to 317 ps. The skew target (80 ps
 # away from scheduled endpoints) counts from the earliest register, so such
 # registers are delayed here. Per domain, every register more than
-# trim_window ps ahead of the latest gets a BUFx2 delay buffer in front of
+# trim_window ps ahead of the latest gets a delay buffer in front of
 # its clock pin, shared by the early registers of one clock net, and again
 # in later rounds while it stays early. Late registers are not touched.
 set trim_window 75.0
 set trim_rounds 4
 set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set trim_master_large [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trim_large_group 8                 ;# registers; a BUFx2 on 16 gave 57.8 ps of clock slew at TT (r12)
 set block [ord::get_db_block]
 set trim_count 0
 estimate_parasitics -placement
@@ -60,7 +62,8 @@ foreach clock {mclk cclk nclk} {
         set sum_x [expr {$sum_x + [$box xMin]}]
         set sum_y [expr {$sum_y + [$box yMin]}]
       }
-      set buffer [odb::dbInst_create $block $trim_master "clock_trim_buffer_$trim_count"]
+      set master [expr {[llength $iterms] > $trim_large_group ? $trim_master_large : $trim_master}]
+      set buffer [odb::dbInst_create $block $master "clock_trim_buffer_$trim_count"]
       set output [odb::dbNet_create $block "clock_trim_$trim_count"]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
