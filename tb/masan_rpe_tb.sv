@@ -1521,13 +1521,17 @@ module masan_rpe_tb;
 
   // The SoC restarts its domain logic for the next run, and the block keeps whatever state a reset alone
   // left in it.
-  task automatic restart_domains();
+  task automatic restart_models();
     set_model_reset(1);
     for (int d = 0; d < 3; d++) begin
       set_launch(d, 0);
     end
     #20.0;
     set_model_reset(0);
+  endtask
+
+  task automatic restart_domains();
+    restart_models();
     write_config(0);
   endtask
 
@@ -2101,6 +2105,8 @@ module masan_rpe_tb;
     endcase
   endtask
 
+  int arm_outcomes [4] = '{0, 0, 0, 0};     // cpu recorded, cpu sat out, noc recorded, noc sat out
+
   // Each record follows the previous reset without a reset of the whole block, so a word that a reset left
   // behind in a FIFO would show in the next record.
   task automatic test_resets_record();
@@ -2114,39 +2120,92 @@ module masan_rpe_tb;
     record_with_reset(2);
     record_with_reset(3);
 
-    // CPU RESET OVER THE END OF A RECORD
-    // crst_n falls under full traffic, so the mclk side of the cpu record FIFO holds words, and rises just
-    // before the next arm. The arm reaches mclk about 20 ns after reg_req rises, and the FIFO sides finish
-    // their flush some 10 ns after crst_n rises, so releasing it 13 ns after the request lets the arm meet
-    // the end of the flush. A word left from the last record would then lead the new cpu record.
-    restart_domains();
-    set_all_traffic(32'hAB20, 256, 256, 1.0e9);
+    // RESETS AROUND AN ARM
+    // The crst_n releases step through the window in which the arm meets the end of the cpu FIFO flush, and
+    // the nrst_n pulses fall on either side of the arm.
+    for (int k = 0; k < 6; k++) begin
+      resets_around_arm(k, 7.0 + 2.0 * k, 2.0 + 4.0 * k);
+    end
+    $display("resets around an arm: cpu recorded after %0d and sat out %0d, noc recorded after %0d and sat out %0d",
+             arm_outcomes[0], arm_outcomes[1], arm_outcomes[2], arm_outcomes[3]);
+    if (arm_outcomes[0] == 0 || arm_outcomes[1] == 0) begin
+      fail("resets around an arm: the crst_n releases did not reach both sides of the arm");
+    end
+  endtask
+
+  // A record under full traffic ends with crst_n held, so the mclk side of the cpu record FIFO still holds
+  // words, and the next arm meets the release of crst_n and a pulse of nrst_n. A domain whose reset is still
+  // seen in mclk at the arm sits the run out with DOMAIN_RESET set. Any other domain records from its START
+  // words, and no word of the last record may lead its new one. The noc domain is also reset between the
+  // runs, which must leave DOMAIN_RESET clear and the next record whole.
+  task automatic resets_around_arm(input int number, input real release_ns, input real pulse_ns);
+    logic [31:0] status;
+    string name;
+
+    // RECORD ENDED WITH CRST_N HELD
+    reg_write(REG_STATUS, 32'h1c00_0000);
+    pulse_reset(1, 12.0);
+    restart_models();
+    set_all_traffic(32'hAB20 + 32'(number), 256, 256, 1.0e9);
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
     launch_in_order(1, 2, 0, 1.9);
-    #(1200.0 + $urandom_range(2000, 0) / 1000.0);
+    #(300.0 + $urandom_range(2000, 0) / 1000.0);
     hold_domain_logic(0);
     crst_n = 1'b0;
-    #100.0;
+    #50.0;
     request_stop();
-    wait_disarmed(5000.0, "record ended with crst_n held");
-    restart_domains();
-    set_all_traffic(32'hAB10, 150, 180, 1500.0);
+    name = $sformatf("record ended with crst_n held, number %0d", number);
+    wait_disarmed(5000.0, name);
+    read_recorded_len();
+    reg_read(REG_STATUS, status);
+    if (status[28:26] != 3'b001) begin
+      fail($sformatf("%s: STATUS %h, expected DOMAIN_RESET of the cpu domain alone", name, status));
+    end
+    for (int d = 0; d < 3; d++) begin
+      check_record(d, d == 0 ? CLOSE_NONE : KIND_STOP, 0, '0);
+    end
+
+    // RELEASE AND PULSE AROUND THE NEXT ARM
+    reg_write(REG_STATUS, 32'h1c00_0000);
+    restart_models();
+    set_all_traffic(32'hAB30 + 32'(number), 150, 180, 1.0e9);
     begin_run(MODE_RECORD);
     fork
       arm(CTRL_REC_ARM);
       begin
         @(posedge reg_req);
-        #13.0;
+        #(release_ns);
         crst_n = 1'b1;
+      end
+      begin
+        @(posedge reg_req);
+        #(pulse_ns);
+        pulse_reset(1, 12.0);
       end
     join
     launch_in_order(2, 1, 0, 1.7);
-    quiet_tail(200, 20000.0);
+    #500.0;
     request_stop();
-    wait_disarmed(5000.0, "record after the resets");
+    name = $sformatf("record with crst_n released %0.1f ns and nrst_n falling %0.1f ns after the arm request",
+                     release_ns, pulse_ns);
+    wait_disarmed(5000.0, name);
     read_recorded_len();
-    check_all_records("record after the resets");
+    reg_read(REG_STATUS, status);
+    for (int d = 0; d < 2; d++) begin
+      if (recorded_len[d] == 0) begin
+        arm_outcomes[2 * d + 1]++;
+        if (!status[26 + d]) begin
+          fail($sformatf("%s: domain %0d wrote nothing, STATUS %h has no DOMAIN_RESET", name, d, status));
+        end
+      end else begin
+        arm_outcomes[2 * d]++;
+      end
+    end
+    for (int d = 0; d < 3; d++) begin
+      check_record(d, recorded_len[d] == 0 ? CLOSE_NONE : KIND_STOP, 0, '0);
+      check_record_counters(d, name);
+    end
   endtask
 
   // Replay of one record with one reset alone in mid-traffic.
@@ -2333,12 +2392,60 @@ module masan_rpe_tb;
              cycle_one && on_time && all_errors() == errors_before ? "PASS" : "FAIL");
   endtask
 
+  // Markers that no record holds between START_HI and its closing marker: a PAD, unused kinds and a second
+  // pair of START words, each with a delta and a payload of its own. The region grows by a burst where the
+  // PAD words after the closing marker do not make room for them.
+  task automatic plant_markers(input int d);
+    logic [63:0] words [$];
+    logic [39:0] base;
+    int close;
+    base = {region_base[d], 8'h00};
+    close = prefix_words[d];
+    for (int j = 0; j <= close; j++) begin
+      if (j == 2) begin
+        words.push_back(secded_encode(marker_word(KIND_PAD, d, 16'd2, '0)));
+      end
+      if (j == close / 3) begin
+        words.push_back(secded_encode(marker_word(9, (d + 1) % 3, 16'd5, 30'($urandom()))));
+      end
+      if (j == 2 * close / 3) begin
+        words.push_back(secded_encode(marker_word(KIND_START_LO, d, 16'd0, 30'($urandom()))));
+        words.push_back(secded_encode(marker_word(KIND_START_HI, d, 16'd1, 30'($urandom()))));
+      end
+      if (j == close) begin
+        words.push_back(secded_encode(marker_word(15, d, 16'd7, 30'($urandom()))));
+      end
+      words.push_back(axi.word_at(base + 40'(8 * j)));
+    end
+    while (words.size() % 32 != 0) begin
+      words.push_back(secded_encode(marker_word(KIND_PAD, d, 16'd0, '0)));
+    end
+    for (int j = 0; j < words.size(); j += 2) begin
+      axi.dram[base[39:4] + 36'(j / 2)] = {words[j + 1], words[j]};
+    end
+    recorded_len[d] = words.size() / 32;
+  endtask
+
   task automatic test_ecc();
     logic [31:0] status;
     logic [39:0] base;
+    logic [127:0] noc_beats [$];
+    int noc_len;
     int bad_word;
     record_quiet_tail(32'hECC0, 150, 170, 2000.0, '{0, 1, 2}, 2.6);
     check_all_records("ecc record");
+
+    // FOREIGN MARKERS
+    // Replay drops them and must match the record exactly. The noc region is put back afterwards, because
+    // the double-bit error below is placed by its recorded word number.
+    base = {region_base[1], 8'h00};
+    noc_len = recorded_len[1];
+    for (int j = 0; j < 16 * noc_len; j++) begin
+      noc_beats.push_back(axi.dram[base[39:4] + 36'(j)]);
+    end
+    for (int d = 0; d < 3; d++) begin
+      plant_markers(d);
+    end
 
     // SINGLE-BIT ERRORS AT EVERY POSITION OF A WORD IN EACH DOMAIN, TAGS AND START WORDS INCLUDED
     for (int d = 0; d < 3; d++) begin
@@ -2348,8 +2455,17 @@ module masan_rpe_tb;
     end
     replay_run('{0, 1, 2}, 2.0, 20000.0, status);
     check_replay_all(1, status, CAUSE_STOP);
-    if (!status[18] || status[19]) begin
-      fail($sformatf("STATUS %h after single-bit errors: expected ECC_CORR alone", status));
+    if (status[29:16] != 14'h0004) begin
+      fail($sformatf("STATUS %h after single-bit errors and foreign markers: expected ECC_CORR alone", status));
+    end
+
+    // NOC REGION AS RECORDED
+    for (int j = 0; j < noc_beats.size(); j++) begin
+      axi.dram[base[39:4] + 36'(j)] = noc_beats[j];
+    end
+    recorded_len[1] = noc_len;
+    for (int j = 0; j < 64; j++) begin
+      axi.poke_bit(base + 40'(8 * j), (j * 5 + 11) % 64);
     end
 
     // DOUBLE-BIT ERROR IN A NOC WORD
