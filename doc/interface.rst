@@ -493,6 +493,15 @@ its domain cycle, in which ``force_ptr`` moves on and ``match`` stays low.
 A quiet word forces nothing. ``match`` is low for START, quiet and
 pre-advance words.
 
+Between START_HI and its closing marker a record holds event, pre-advance
+and quiet words only. A region that holds other markers there, because it
+was damaged or written by other software, is replayed as if they were
+absent. A PAD, a second START_LO or START_HI, or a marker of an unused kind
+(6 to 15) is dropped at the scheduler's entry with its delta, domain field
+and payload. It forces nothing, leaves ``match`` low, is not counted in
+``EVENTS`` and sets no ``STATUS`` bit of its own. The next word takes its
+delta from the word before the dropped marker.
+
 The scheduler stalls the domain:
 
 * while the next event word is not yet in the scheduler,
