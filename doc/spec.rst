@@ -494,46 +494,43 @@ it (design review, D9):
    A_{core} = \frac{A_{synth} + 0.073\,N_{flop} + A_{tap} + A_{macro}}{0.52},
    \qquad H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
 
-Here 0.073 um2 is the area that an SDFHx1 adds to a DFFHQNx1. ``A_synth`` and
-``N_flop`` come from the cell report of the synthesized netlist, and
-``A_tap`` from the tap cells that the floorplan stage inserts, so the
-floorplan script recomputes the outline on every run. The table is the
-plan's estimate, from no run. The runs table records the outline that each
-synthesis gives.
+Here 0.073 um2 is the area that an SDFHx1 adds to a DFFHQNx1. The outline
+was derived once, from the frozen netlist of run r11, and is fixed in
+``flow/config.mk`` as numbers. The height is rounded up to whole rows of
+0.27 um and the width to whole sites of 0.054 um.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - area
+     - area or size
      - basis
-   * - standard cells after the scan swap, taps included
-     - about 5,000 um2 (estimate)
-     - plan, with about 4,600 flops (335 um2 of swap) and 40 um2 of taps
-   * - four trace banks
-     - 2,809 um2
-     - 16.72 by 42 um each (LEF)
-   * - four FIFO macros
-     - 936 um2
-     - 8.36 by 28 um each (LEF)
-   * - total
-     - about 8,745 um2
-     -
+   * - standard cells of the synthesized netlist
+     - 6,609.5 um2
+     - r11 synthesis, 11,627 flops
+   * - scan swap
+     - 847.6 um2
+     - 0.073 um2 for each flop
+   * - tap cells
+     - 126.3 um2
+     - r11 floorplan
+   * - four trace banks and four FIFO macros
+     - 3,745.3 um2
+     - LEF
    * - core at 52%
-     - about 16,820 um2
-     -
-   * - core outline
-     - about 164 by 102.5 um
-     -
+     - 21,787 um2
+     - 186.354 by 116.910 um
+   * - die
+     - 190.674 by 121.230 um (23,115.4 um2)
+     - core plus a margin of 2.16 um on each side
 
-The full RTL gives about 11,500 flops and 7,500 um2 of cells, well above
-this estimate. In run c02 (runs table) the floorplan script sized the core
-to 21,680 um2 with the macros from them, and placement reached 52.00%. The checks of macro spacing and
-pin pitch below are made at the smaller outline, so they hold at the larger
-one as well.
+The locked limits hold the die to at most 23,120 um2. The plan's estimate
+had been about 5,000 um2 of cells and a core of about 164 by 102.5 um; the
+full RTL has about 11,500 flops, well above that estimate. The checks of
+macro spacing and pin pitch below were made at that smaller outline, so
+they hold at the fixed one as well.
 
-The die adds the core margin set in the floorplan script. Signals route on
-M2 to M7, and M1 carries the cell pins and the follow-pin rails.
+Signals route on M2 to M7, and M1 carries the cell pins and the follow-pin rails.
 
 Bands and macros
 ~~~~~~~~~~~~~~~~
@@ -562,6 +559,27 @@ west and forces leave to the east.
   replay FIFOs between the steering and the schedulers.
 * Macros are flush with the core edge or at least 20 um from it, in R0 or MY
   only, with halos.
+
+Two groups lie outside the band of their clock in the routed database of
+run r12:
+
+* The counter snapshot of the NoC link (``u_noc_link.snapshot``, 64
+  ``nclk`` flops, with its toggle) lies in the north band above the bank
+  row, beside the ``mclk`` registers that read it (``events_m`` and
+  ``stalls_m`` of the same link), which feed the register file. The
+  placer puts it there. We leave it unbounded, because a region in the
+  south band would move the 64-bit bus across the bank row to the other
+  side of the snapshot rather than remove it, and ``nclk`` still meets
+  its insertion and skew targets with margin (284.8 and 55.1 ps in r12).
+* ``mclk`` logic reaches the west edge through the memory lanes' tap
+  registers (``u_mem_assembler``, from x = 2.5 um), the east edge through
+  the memory scheduler's force registers (``u_mem_scheduler``, to 186.6 um)
+  and the south-east corner through the write side of the NoC replay FIFO
+  (``u_noc_replay_fifo``, 160 to 185 um). The pins and macros of the
+  floorplan place them there. This spread set the ``mclk`` insertion while
+  the port sat at 0.2 of the south edge, because the east corners were
+  then about 150 um from it. The port now enters at the middle of the edge
+  (Pins below).
 
 The middle row holds the 42 um tall banks. Centred in a 102.5 um core they
 lie 30 um from the north and south edges, which meets the 20 um rule. The
@@ -604,7 +622,12 @@ Pins
      - 1.66 um
 
 The south edge is the densest, at about eight routing tracks of 0.048 um a
-pin, so no edge limits the outline. The flops that take an input or drive an
+pin, so no edge limits the outline. Along it, from the west, lie the AXI4
+write channels (0.25 to 0.47 of the edge), ``mclk`` and ``mrst_n`` (0.49 to
+0.51), the read channels (0.53 to 0.75), and ``nclk`` and ``nrst_n`` (0.78 to
+0.82). ``mclk`` enters under the centroid of its registers, because its tree
+must reach both the west tap registers and the east force registers (Clock
+trees below). The flops that take an input or drive an
 output are placed at their edge.
 
 Power grid and IR drop
