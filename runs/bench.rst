@@ -1,13 +1,16 @@
 Bench results
 =============
 
-The bench gate ``signoff run signoff/masan_rpe.toml --only
-lock,design,bench`` on commit aa89484 (RTL of df34d76, twelve runs, 22.8 s
-of simulation). Every run printed BENCH PASS. The mutants check on the same
-files caught 29 of 30 mutants drawn over all modules and 18 of 20 in
-control logic, one more of each being proved equivalent. Coverage, run on
-the bench of 2204a6a, reached 98.9% of lines (1,181 of 1,194) and 97.9% of
-branches (518 of 529).
+We ran the bench gate ``signoff run signoff/masan_rpe.toml --only
+lock,design,bench`` on c568680, whose bench is that of 16d665e (RTL of
+df34d76, twelve runs, 20.2 s of simulation on a loaded machine). Every run
+printed BENCH PASS. The runs changed since aa89484 add 5 us of simulated
+time, all of it in ``resets_record``.
+Coverage on 3332d96 reached 98.9% of lines (1,181 of 1,194) and 97.9% of
+branches (518 of 529), as before. The mutants check on 3332d96 caught 29 of
+30 mutants drawn over all modules and 19 of 20 in control logic, one more
+of each being proved equivalent. Against the bench of aa89484 this is one
+more in control logic, the scheduler's marker test (below).
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +37,13 @@ branches (518 of 529).
      - stalls of 1, 2 and 5 cycles followed by delta-1 events
      - pass
    * - resets_record
-     - each reset alone in mid-record, access in the first cycle after, CASE 4
-     - pass
+     - each reset alone in mid-record, access in the first cycle after,
+       CASE 4; six records whose arm meets a ``crst_n`` release (7 to 17 ns
+       after the arm request) and an ``nrst_n`` pulse (2 to 22 ns after
+       it), each after a record ended with ``crst_n`` held and an ``nrst_n``
+       pulse between the runs
+     - pass, cpu recorded after 5 releases and sat out 1, noc recorded
+       after 1 pulse and sat out 5
    * - resets_replay
      - each reset alone in mid-replay
      - pass
@@ -43,7 +51,8 @@ branches (518 of 529).
      - register accesses moved around start, CASE 2 and CASE 3
      - pass
    * - ecc
-     - single-bit errors at every position, double-bit error
+     - single-bit errors at every position, with foreign markers planted in
+       every region after START_HI, double-bit error
      - pass
    * - axi_errors
      - B and R error responses, full region, end of data, CASE 5
@@ -60,21 +69,64 @@ branches (518 of 529).
    CASE 4 PASS: cpu reset alone in mid-record, the other records and the next cpu record exact
    CASE 5 PASS: a record ending early at its region or by an error ends replay in all domains
 
-Surviving mutants, each read and found out of reach of a short test at the
-pins:
+Mutants
+-------
 
-* ``masan_domain_link.sv:79``, the noc link's reset stuck inactive: the arm
-  echo stays high two ``nclk`` edges into a reset, which shows only when
-  ``nrst_n`` falls within one cycle of the arm, and then the status it
-  unmasks is already 0.
-* ``masan_scheduler.sv:202``, ``!entry_marker`` stuck at 1: changes only
-  markers other than STOP, OVERFLOW or ERROR after START_HI, which a valid
-  record never holds.
-* ``masan_assembler.sv:450``, a noc lane's reset stuck inactive: a stale
-  ended flag lasts from the reset to the next arm and suppresses only an
-  internal restart that produces no word, stall or count.
+One survivor of the earlier bench is now caught, and one catch no longer
+rests on a single latency:
 
-The mutant at ``masan_async_fifo.sv:201`` is caught only because the
-``resets_record`` run releases ``crst_n`` at a measured 13 ns after the next
-arm's request. A change of the arm or flush latency would quietly stop the
-run from catching it.
+* ``masan_scheduler.sv:202``, ``!entry_marker`` stuck at 1 in the cpu
+  scheduler, is caught by ``ecc``. The run plants a PAD, two unused kinds
+  and a second pair of START words after START_HI in each region, each with
+  its own delta and payload. The interface note (Replay) gives what replay
+  does with them, which is to drop them. The mutant applies the PAD as an
+  event word, and the cpu domain then stalls at cycle 2 until the run
+  fails on its timeout.
+* ``masan_async_fifo.sv:201``, the handshake clear of the cpu record FIFO's
+  output count stuck off, is caught by ``resets_record`` at the releases of
+  9, 11, 13 and 15 ns. The arm is carried out in ``mclk`` 19.6 ns after its
+  request. A release at 7 ns lets the flush end before the arm, so the
+  merge drops the old words while idle, and a release at 17 ns leaves the
+  domain reset in ``mclk`` at the arm, so the cpu domain sits the run out.
+  The catching releases lie just below the first one at which the cpu
+  domain sits out. The run fails unless its releases give both outcomes,
+  so a change of the arm or flush latency cannot move that boundary out of
+  the range unnoticed.
+
+Two mutants survive. Both lie in a noc domain's reset, and we found no
+sequence at the pins that the interface note allows which shows either.
+
+* ``masan_domain_link.sv:79``, the noc link's reset stuck inactive for
+  ``armed_d`` alone. Its only reader is ``echo``, which keeps its reset.
+  ``masan_reset_sync`` holds the internal reset low for at least two
+  ``nclk`` edges, the release taking two edges after the pin rises. The
+  first of those edges clears the configuration synchronizer, so the
+  mutant's ``armed_d`` is 0 again after the second, while ``echo`` is held
+  at 0 through both. From the release on, the two designs hold the same
+  values. A difference would need a reset seen at one edge only, which
+  only the raw pin could give with ``test_mode`` high, and which the
+  minimum assertion of eight cycles excludes. The proof cannot settle it,
+  because it cuts out the synchronizer's cells and so takes the reset as a
+  free input. ``resets_record`` now asserts ``nrst_n`` within a cycle of
+  the arm (18 and 22 ns after the request) and checks that a domain that
+  wrote nothing has DOMAIN_RESET set and that the next record holds it
+  whole. The mutant passes these checks.
+* ``masan_assembler.sv:450``, the noc assembler's ended flag kept over its
+  reset. The flag is also cleared by the arm's rising edge in the domain.
+  A reset between runs is followed by the next arm, and the SoC raises
+  start only after the arm is acknowledged, so the flag is clear before any
+  start edge. A reset while armed is followed by that rising edge at its
+  release, because the registered arm level is reset too. Until the flag
+  clears it reaches only the merge, which reads it only in an open record
+  before the domain's first word. After a reset in a run the domain's
+  record is already closed, and at the next arm the link masks the
+  domain's status until one ``nclk`` cycle after the flag has cleared. One
+  difference remains. When the flag was already set before a reset in a
+  run and start stays high over the release, the unmutated assembler starts
+  once more at the release and the kill ends it in the next cycle, while
+  the mutant does not start. That start writes no word, stall or count.
+  Its one-cycle running level could reach STATUS.RUNNING only for a cycle
+  or two of ``mclk`` and only while the domain's ENDED bit is still clear,
+  and the interface note gives no value for RUNNING there. ``resets_record``
+  now resets the noc domain between runs and at the arm, and checks
+  DOMAIN_RESET and the next noc record. The mutant passes these checks.
