@@ -31,7 +31,9 @@ def verdict(name, problems, passed=""):
 
 
 def platform():
-    root = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+    if not os.environ.get("FLOW_HOME"):
+        raise RuntimeError("FLOW_HOME is not set")
+    root = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
     if not root.is_dir():
         raise RuntimeError(f"no ASAP7 platform at {root}")
     return root
@@ -417,7 +419,7 @@ def main():
                               {corner: Path(path) for corner, path in arguments.liberty})
             else:
                 checks[name](arguments.views, arguments.work, state)
-        except (OSError, RuntimeError, KeyError, ValueError, IndexError) as error:
+        except Exception as error:
             print(f"FAIL {name}: the check could not run: {error}")
             failures.append(name)
 
