@@ -282,27 +282,179 @@ pins control the resets directly.
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed database. None of them is
-committed. No routed database exists yet, so none has been built.
+We build the hand-off package from a routed database with ``make views``.
+``VIEWS_RESULTS`` names the flow results it is built from (the base variant
+by default), and the package goes to ``build/views`` (``VIEWS_OUT``). None of
+it is committed. All files are named after the block:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - layout of ``masan_rpe`` with the eight macros
-   * - LEF
-     - abstract with pins, obstructions and the M7 supply straps
-   * - Liberty
-     - timing model at SS and FF, with the macro arcs as estimates
-   * - netlist
-     - routed Verilog netlist with scan
-   * - SPEF
-     - parasitics of the routed database
-   * - SDC
-     - ``func`` and ``shift`` constraints, in ps and fF
+     - use at the SoC
+   * - ``masan_rpe.odb``, ``masan_rpe.gds``
+     - routed database and layout, copied from the flow
+     - placement, GDS merge and the SoC's own DRC
+   * - ``masan_rpe.lef``
+     - abstract from ``write_abstract_lef``, with each pin on its own layer,
+       the supply straps on M7, and M1 to M7 obstructed over the whole block
+     - floorplan and routing, with M8 and M9 free over the block
+   * - ``masan_rpe_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the block, one a corner
+     - SoC timing with the block as one cell
+   * - ``masan_rpe.v``
+     - routed netlist with scan, without fill, tap and decap cells
+     - simulation, gate-level timing and equivalence
+   * - ``masan_rpe_physical.v``
+     - the same with fill, tap and decap cells and the supply connections
+     - LVS and power at the SoC
+   * - ``masan_rpe_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed database, one a corner
+     - flat timing of the block inside the SoC
+   * - ``masan_rpe_func.sdc``, ``masan_rpe_shift.sdc``
+     - the block's constraints in each mode, in ps and fF
+     - timing the block alone, and the SoC's port budgets
+   * - ``offset_schedule.csv``
+     - planned and routed clock offsets at the SRAM clock pins, from ``make
+       offset-schedule`` on the same run
+     - a record of the block's own skew, which the timing models include
+   * - ``manifest.csv``
+     - source, run, commit and basis of every file
+     - tracing a view back to its run
 
-The offset schedule, with each endpoint, its planned offset, its reason and
-its routed value, is kept in the specification (Clock trees and the offset
-schedule).
+The manifest takes the run from ``VIEWS_RUN`` (the name of the results
+folder by default) and the commit from ``git rev-parse``, marked ``-dirty``
+when the constraints or the view scripts differ from it. Every view or
+figure that rests on the SRAMs' typical-only Liberty or on their abstracts is
+marked as an estimate: the timing models, the GDS and database (the SRAM
+cells are abstracts, and empty in the GDS), the offset schedule's rows at
+SRAM clock pins, and the sign-off slacks that the manifest repeats.
+
+The SPEF files are sign-off's own extraction when the sign-off run in
+``build/signoff/masan_rpe`` (``VIEWS_SIGNOFF``) judged the same database, and
+our own extraction with the platform's rules and via resistances otherwise.
+The manifest says which. The rules hold one RC corner, so the three files are
+alike.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD
+session with exactly one corner loaded. With SS and FF loaded together, the
+FF model gets the SS clock-to-output, which would hide hold misses at the
+SoC. The models are written from the ``func`` constraints without
+``set_driving_cell``, because ``write_timing_model`` counts the clock port's
+driving cell into every arc (about 25 ps on ASAP7). The case analysis of
+``scan_en`` and ``test_mode`` is left out as well, so that one model holds
+the arcs of both modes. A model carries no derate, and the resets have no
+hold arc, since the constraints cut their hold. The clock pins carry the
+block's insertion delay as clock tree arcs, and every clock-to-output arc
+includes it.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
+sign-off never times them. The SS model asks for up to 1.84 ns of setup on
+``scan_en`` (to ``nclk``) and 0.43 ns on ``test_mode``. The SoC must meet
+these arcs or hold both pins still around the clock edges.
+
+The SoC should time the models with propagated clocks. With an ideal clock,
+OpenSTA takes the clock tree arc off each clock-to-output arc, and with
+several corners in one session it takes the first corner's. With SS and FF
+loaded in that order, ``axi_wdata[36]`` then leaves at -89 ps at FF in
+place of 208 ps.
+
+The constraints in ``constraints/`` take their port budgets from the mean
+clock arrival at our registers, which a sign-off helper measures. The
+hand-off SDC is written by ``write_sdc`` once the helper has run with SS, TT
+and FF loaded, so each budget refers to one register clock pin
+(``-reference_pin``) whose arrival is nearest the mean at all three corners.
+Its first lines say that it is generated, and give that pin and the mean
+arrivals for each clock. It reads no other file and names no path.
+
+Every session reads the kit's SEQ Liberty with the ``when`` condition of
+the ICG clock arc removed, as sign-off does, because OpenSTA passes no clock
+edge through an ICG whose SE is held at 1. An SoC that times the ``shift``
+SDC with the kit's files unchanged will find the gated registers unclocked.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make check-views`` reads the package as the SoC team would, and prints a
+PASS or FAIL line for each item and ``CHECK VIEWS PASS`` or ``FAIL`` last. A
+missing or unreadable file, a tool session that stops, and a report that
+cannot be parsed are failures. It reads:
+
+* the LEF with the platform's technology and cell LEFs: class BLOCK, the
+  die's size, every pin of the database on the same layers, one power and
+  one ground pin, and an obstruction on every layer up to the highest pin
+  layer,
+* the physical netlist, linked against the LEFs with as many instances as
+  the database,
+* the netlist, linked against each corner's Liberty with no unresolved cell,
+  with every net that has a load annotated from that corner's SPEF (the
+  dummy clock loads and the two unread inputs drive none),
+* each SDC on the annotated netlist, read without a warning, with every
+  clock on a port and ``check_setup`` clean (every port delayed, every
+  register clocked, no unconstrained endpoint),
+* each timing model in OpenSTA, with every port of the netlist, a setup and
+  a hold arc to a clock on each input and an arc from a clock on each
+  output, except tied outputs and unread inputs. With the block alone in a
+  top of its own, each clock-to-output must be shorter with the FF model
+  than with the SS model,
+* the manifest and the offset schedule.
+
+``make test-check-views`` must see it fail twice: on an SDC from
+``tests/cases`` that still sources the sign-off helper, and on an FF model
+that the target writes with SS loaded as well.
+
+We built the package from r12 at commit c568680, with the SPEF of the whole
+sign-off run on r12. ``make views`` took 18 minutes, and ``make
+check-views`` passed in under 4 minutes. The reference registers lie within
+1 ps of the mean arrival at each corner. With the hand-off SDC and the
+package's SPEF, the netlist times as follows (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, views
+     - setup, sign-off
+     - hold, views
+     - hold, sign-off
+   * - ``func``, SS
+     - 24.3
+     - 24.3
+     - 23.2
+     - 23.2
+   * - ``func``, TT
+     - 191.8
+     - 194.0
+     - 12.4
+     - 14.7
+   * - ``func``, FF
+     - 265.7
+     - 266.3
+     - 5.1
+     - 5.6
+   * - ``shift``, SS
+     - 4977.7
+     - 4977.7
+     - 23.2
+     - 23.2
+
+At TT and FF the figures differ because sign-off picks the reference
+register at each corner on its own. Clock-to-output runs from 189 to 609 ps
+in the SS model and from 98 to 348 ps in the FF model, with no load on the
+outputs. ``make test-check-views`` failed on both of its inputs as it must.
+The FF model written with SS loaded had the SS clock-to-output on all 441
+clocked outputs. The extraction that stands in when no sign-off run judged
+the database was run once on r12, and its SPEF equals sign-off's but for
+the date.
+
+Not checked
+~~~~~~~~~~~
+
+* ASAP7's LVS traces metal to the pins only, so the devices of the layout
+  were not compared with the netlist.
+* The SRAMs have a typical view only, so every figure through them at SS
+  and FF is an estimate (derated 10% each way in the constraints). Their
+  cells are empty in the GDS, since the kit has no layout for them.
+* The timing models were not compared with flat timing of the block in an
+  SoC, and their hold figures were not judged at a top.
