@@ -3,14 +3,24 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include scripts/checks.mk
--include scripts/views.mk
+include scripts/views.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci bench test-model model signoff clean
+.PHONY: ci ci-bench ci-flow bench test-model model signoff clean
 
-# CI: bench on RTL, model tests, flow through global placement, early sign-off
-ci: bench test-model place test-check-floorplan test-check-stage metrics-place
+# CI: the bench gate and model tests beside the flow through global
+# placement with its checks, each a sequence of its own
+CI_FLOW_CORES = 8
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-bench ci-flow
+
+ci-bench:
+	$(MAKE) --no-print-directory -j1 bench test-model
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(CI_FLOW_CORES) PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  global-place test-check-floorplan test-check-stage metrics-place
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench

@@ -21,7 +21,7 @@ AFTER_SYNTH = $(foreach file,$(wildcard $(CURDIR)/rtl/*.sv),-o $(file)) DONT_USE
 CHECK_STAGE = python3 scripts/check_stage.py $(FLOW_CHECKS)
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
 
-.PHONY: synth floorplan place early route eco final check-floorplan test-check-floorplan test-check-stage placed-image routed-image placed-timing
+.PHONY: synth floorplan place global-place early route eco final check-floorplan test-check-floorplan test-check-stage placed-image routed-image placed-timing
 
 # Logic is mapped to LVT only. Flops come out RVT from the scan swap, and
 # SLVT is left to timing repair.
@@ -40,6 +40,15 @@ place: floorplan
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_WORK)/early
+
+# CI stops after global placement, where the scan chains are stitched, and
+# checks that database as the place target checks the legalized one.
+GLOBAL_PLACE_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+global-place: floorplan
+	$(ORFS) $(AFTER_SYNTH) $(GLOBAL_PLACE_ODB)
+	$(CHECK_STAGE) $(GLOBAL_PLACE_ODB) constraints/func.sdc constraints/shift.sdc
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_ODB) flow/config.mk
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE_ODB) --out $(FLOW_WORK)/early
 
 route: place
 	$(ORFS) $(AFTER_SYNTH) route
@@ -68,9 +77,10 @@ check-floorplan:
 
 # The settings in tests/cases route signals up to M9, so the check must fail
 # on exactly that item.
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 test-check-floorplan:
 	mkdir -p $(FLOW_CHECKS)
-	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb \
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(PLACED_ODB) \
 	  tests/cases/floorplan_wrong_layer.mk > $(FLOW_CHECKS)/wrong_layer.txt; test $$? -eq 1
 	grep -q "^FAIL layers/MAX_ROUTING_LAYER" $(FLOW_CHECKS)/wrong_layer.txt
 
@@ -78,7 +88,7 @@ test-check-floorplan:
 # stage check must fail on reading them.
 test-check-stage:
 	mkdir -p $(FLOW_CHECKS)
-	$(CHECK_STAGE) $(FLOW_RESULTS)/3_place.odb tests/cases/unmatched_clock_port.sdc \
+	$(CHECK_STAGE) $(PLACED_ODB) tests/cases/unmatched_clock_port.sdc \
 	  > $(FLOW_CHECKS)/unmatched_port.txt; test $$? -eq 1
 	grep -q "^FAIL unmatched_clock_port.sdc: sdc: .*mclk_in" $(FLOW_CHECKS)/unmatched_port.txt
 

@@ -33,7 +33,7 @@ reset-unknowns: $(CELL_MODELS)/cells_R.v
 
 # Utilization, cell count, hold-buffer area and SLVT share on the placed database
 metrics-place:
-	METRICS_ODB=$(FLOW_RESULTS)/3_place.odb METRICS_STAGE=place $(CHECK_OPENROAD) scripts/design_metrics.tcl
+	METRICS_ODB=$(PLACED_ODB) METRICS_STAGE=place $(CHECK_OPENROAD) scripts/design_metrics.tcl
 
 # The same with insertion, skew and offsets on the routed database and its parasitics
 design-metrics:
