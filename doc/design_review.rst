@@ -11,7 +11,8 @@ at the ports or registers, the Masan-RPE interface note states it.
 
 The last column names the run or check that covers each row. For R1 to R5
 the bench run also prints ``CASE n PASS`` or ``CASE n FAIL`` from a directed
-check of that row. Bench results are kept in ``runs/bench.rst``, not here.
+check of that row. Bench results are kept in the record "Bench results",
+not here.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,8 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - high
      - The count runs on the cycles for which the scheduler decided not to
        stall. Force, match and stall pass through the same three registers.
-     - bench run ``stalls`` and the scheduler model, result in the runs
-       table
+     - bench run ``stalls`` and the scheduler model, result in the run
+       records
    * - D2
      - One reader and one writer, each moving one word a cycle over four
        interleaved single-port banks. The writer can only gain by taking the
@@ -41,7 +42,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - Each ring access moves an aligned pair (one AXI4 beat), so each side
        needs the ring half the time and catches up at two words a cycle.
      - bench run ``workload`` with 300-cycle AXI4 gaps, both figures at
-       least 1.0, result in the runs table
+       least 1.0, result in the run records
    * - D3
      - A CPU crossing moving every ``cclk`` cycle makes 1.2 words a ns
        against a merge of 1 a ns. The CPU FIFO fills in about 320 ns while
@@ -52,7 +53,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - Stall on a watermark of free entries that covers the words still in
        flight. A skid buffer for mem. The assembler count skips
        record-stalled cycles.
-     - bench runs ``overload`` and ``drop``, result in the runs table
+     - bench runs ``overload`` and ``drop``, result in the run records
    * - D4
      - A slipped CPU lane waits in replay for its live tap, but the tapped
        synchronizer is in the stalled domain and stops sampling, so the stall
@@ -61,9 +62,9 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - high
      - Tapped synchronizers and the memory controller's path to DRAM run on
        free-running clocks. Only logic after the force muxes is stalled, as
-       the integration notes state.
+       the Masan-RPE integration notes state in section Clocks.
      - bench domain models gated by the stall outputs, bench run
-       ``stalls``, the message model, result in the runs table
+       ``stalls``, the message model, result in the run records
    * - D5
      - The CPU replay FIFO is at write pointer 45 and read pointer 40.
        ``mrst_n`` alone sends the write pointer to 0, the reader computes 88
@@ -81,7 +82,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - high
      - Start inputs in each domain's clock, driven from the domain's reset
        release. A register write only arms.
-     - bench run ``start``, result in the runs table
+     - bench run ``start``, result in the run records
    * - D7
      - One LVT tree level is about 42 ps, so a macro pin joined one or two
        levels up gets -42 or -84 ps, and -60 cannot be met within 15 ps. A
@@ -91,7 +92,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - Each macro clock pin gets its own buffer off a chosen level, trimmed
        by a delay cell.
      - offset check on the routed database at SS, each within 15 ps,
-       result in the runs table
+       result in the run records
    * - D8
      - Scaling the kit's 300 ps LVT tree by the RVT to LVT delay of BUFx12 at
        SS (53.7 to 41.8 ps) puts ``mclk`` insertion near 368 ps.
@@ -107,7 +108,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - Size the core from the synthesized area plus the scan swap and taps,
        about 164 by 102.5 um at the plan's estimate.
      - floorplan check in CI (``scripts/check_floorplan.py``), within a
-       point of 52%, result in the runs table
+       point of 52%, result in the run records
    * - D10
      - The locked cell count (96,000) is twice the estimate and seemed to
        loosen the size check to 144,000.
@@ -123,8 +124,8 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        domain tag to steer by.
      - medium
      - Steering follows the segment the pair was read from, never the tag.
-     - bench run ``ecc`` (single-bit error in a tag), result in the runs
-       table
+     - bench run ``ecc`` (single-bit error in a tag), result in the run
+       records
    * - L2
      - Fill requests a read burst for a segment with room for only 8 words.
        The remaining beats wait on the common R channel, and the fills of
@@ -132,8 +133,8 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - medium
      - A read burst is requested only when its segment has room for all 32
        words.
-     - bench run ``workload`` and the message model, result in the runs
-       table
+     - bench run ``workload`` and the message model, result in the run
+       records
    * - L3
      - A lane reference reset to 0 gives a lane whose cycle 0 pointer is 13
        an advance of 13 in cycle 1, which wraps in a 3-bit field. A step over
@@ -142,7 +143,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - The reference is loaded from the tap on cycle 0 and recorded in the
        START words. An advance over 7 saturates and sets the fault flag.
      - bench runs ``start`` and ``vectors``, and the first advance after
-       each reset in the reset runs, result in the runs table
+       each reset in the reset runs, result in the run records
    * - L4
      - A domain stops with an odd word count. Its last word stays held in the
        merge and its last partial burst in the segment, and neither reaches
@@ -151,14 +152,14 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - At stop, the partial pair and burst are completed with PAD words, and
        replay of a domain ends at its closing marker.
      - bench runs ``record`` and ``vectors`` (odd counts per domain),
-       result in the runs table
+       result in the run records
    * - L5
      - After an error response on B, the domain keeps spilling, and
        ``RECORDED_LEN`` counts a burst that is not in DRAM.
      - medium
      - An AXI4 error response or a full region stops the domain with a
        sticky status and an ERROR marker.
-     - bench run ``axi_errors``, result in the runs table
+     - bench run ``axi_errors``, result in the run records
    * - L6
      - With segments of 8 bursts (256 words), a domain that makes all the
        events fills its segment 256 cycles into a 300-cycle DRAM gap. It is
@@ -167,7 +168,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - low
      - Segments default to 384, 320 and 320 words, each covering a 300-cycle
        gap at one event a cycle.
-     - bench run ``workload``, result in the runs table
+     - bench run ``workload``, result in the run records
    * - L7
      - The kit's models OR a write into the old word, so a second lap of the
        ring reads old OR new. The FIFO macro's model has one clock, so a
@@ -176,15 +177,15 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - The wrappers use our own models, written from the Liberty and LEF
        pins.
      - bench run ``workload`` (second lap of the ring and of each FIFO),
-       result in the runs table
+       result in the run records
    * - L8
      - With the FIFO macro's pin edge facing the write side, the 240 ps
        data-out path crosses the macro to the read side's registers.
      - medium
      - The pin edge faces the read side, and the write side routes round
        the macro.
-     - floorplan check in CI and placed timing at SS, result in the runs
-       table
+     - floorplan check in CI and placed timing at SS, result in the run
+       records
    * - L9
      - A ``cclk`` loop budget that leaves out clock-to-out allows about
        100 ps more logic than the cycle holds, because SDFHx1 takes 97 ps
@@ -192,22 +193,22 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - medium
      - The budget counts clock-to-out, setup, uncertainty and derate, which
        leaves about 630 ps of logic.
-     - placed timing at SS and sign-off timing, result in the runs table
+     - placed timing at SS and sign-off timing, result in the run records
    * - L10
      - A FIFO macro draws 12.8 W/mm2 over 8.36 um of width, and its supply
        pins are M4 rails across it. At an M5 strap pitch over 8.36 um the
        macro can sit between two straps, and its rails then reach none.
      - medium
      - Each FIFO macro gets M5 straps of each rail across it.
-     - sign-off IR check at 3%, result in the runs table
+     - sign-off IR check at 3%, result in the run records
    * - L11
      - A port register given a 60 ps early offset loses 60 ps of a budget
        counted from the mean clock arrival.
      - medium
      - Port registers take no offset and stay within 30 ps of their
        domain's mean.
-     - sign-off port budgets and skew at port registers, result in the runs
-       table
+     - sign-off port budgets and skew at port registers, result in the run
+       records
    * - R1
      - The cpu domain is record-stalled while the free-running noc logic
        fills a 16-entry queue that the cpu reads. The cpu lane's tap moves
@@ -218,7 +219,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        above the watermark, the assembler writes pre-advance words of at
        most 7 a lane, using a reserve that the watermark keeps. Replay
        applies each in a stalled cycle of its own.
-     - bench run ``overload``, ``CASE 1``, result in the runs table
+     - bench run ``overload``, ``CASE 1``, result in the run records
    * - R2
      - A lane's queue holds 3 entries at cycle 0 in record and 2 in replay.
        Forces taken from the live taps start one behind the recording, and
@@ -227,16 +228,16 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - Every record begins with START_LO and START_HI, which carry each
        lane's absolute pointer in cycle 0. Replay loads its forced pointers
        from them and stalls until the live taps reach them.
-     - bench run ``start``, ``CASE 2``, result in the runs table
+     - bench run ``start``, ``CASE 2``, result in the run records
    * - R3
      - With start marking cycle 0, the scheduler's decision for cycle 0
        reaches the east pins three cycles later, so an event recorded on
        cycle 1 is forced on cycle 4.
      - high
      - Start comes before the domain's first active cycle by the fixed
-       output latency of 3 cycles, in record and in replay. Record counts from the
-       first active cycle, replay from the start edge.
-     - bench run ``start``, ``CASE 3``, result in the runs table
+       output latency of 3 cycles, in record and in replay. Record counts
+       from the first active cycle, replay from the start edge.
+     - bench run ``start``, ``CASE 3``, result in the run records
    * - R4
      - ``crst_n`` alone is asserted just before an ``mclk`` edge. Applied
        unsynchronized to the far side of the cpu FIFOs, it reaches the
@@ -248,7 +249,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        are blocked on both sides, and the resetting side's Gray pointer is
        held until the far side confirms.
      - bench runs ``resets_record`` (``CASE 4``) and ``resets_replay``, and
-       the sign-off crossing check, result in the runs table
+       the sign-off crossing check, result in the run records
    * - R5
      - The noc domain finds a double-bit error and is released. The cpu
        domain stays forced and waits for an entry of a noc-written queue that
@@ -259,7 +260,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        R or the end of the recorded data. ``STATUS`` holds the cause
        (``END_CAUSE``) and the domain.
      - bench run ``axi_errors`` (full region), ``CASE 5``, and bench runs
-       ``drop``, ``ecc`` and ``resets_replay``, result in the runs table
+       ``drop``, ``ecc`` and ``resets_replay``, result in the run records
    * - R6
      - A 300-cycle spill gap leaves the cpu segment full, so the cpu domain
        stays record-stalled. Its twelve lanes watch queues whose far sides
@@ -273,7 +274,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        watermark resets to 16 in every domain and holds six of them in
        reserve, and the mem skid buffer has 24 entries.
      - bench run ``overload`` (a long record stall while the far sides
-       fill their queues), ``CASE 1``, result in the runs table
+       fill their queues), ``CASE 1``, result in the run records
    * - R7
      - A fill burst returns an error response on R in replay. If the burst
        is dropped, the domain waits for its next word with its stall high
@@ -282,7 +283,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
      - Fixed. An error response on R ends replay in all domains, with
        ``END_CAUSE`` 5 and the domain of ``axi_rid``. The beats of that
        burst from the error on are discarded.
-     - bench run ``axi_errors`` (error on R), result in the runs table
+     - bench run ``axi_errors`` (error on R), result in the run records
    * - R8
      - A record that ended by a reset of its domain, or by an error whose
        ERROR marker did not reach DRAM, has no closing marker. In replay the
@@ -292,7 +293,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        ring steering adds an ERROR marker with the end-of-data bit and delta
        1, and replay ends in all domains with ``END_CAUSE`` 6.
      - bench run ``axi_errors`` (replay of a record without its closing
-       marker), result in the runs table
+       marker), result in the run records
    * - R9
      - The SoC releases a domain 2 ns after the arm write completes in
        ``mclk``, before the arm has crossed into the domain. The start edge
@@ -303,7 +304,7 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        write rises. Start must be low when that acknowledge comes, and the
        SoC raises it only afterwards.
      - bench run ``start`` (register accesses moved by random ``rclk``
-       delays), result in the runs table
+       delays), result in the run records
    * - R10
      - In replay a queue already holds 16 unread entries when its reader's
        start edge comes. Its live pointer then leads the START value by 16,
@@ -311,9 +312,9 @@ check of that row. Bench results are kept in ``runs/bench.rst``, not here.
        is held in cycle 0 for good.
      - medium
      - No change to the block, since no compare on 5-bit pointers can tell
-       the two apart. The interface gives the SoC a rule instead: start a
-       writing domain no more than 15 writes ahead of the domains that read
-       its queues.
+       the two apart. Instead the Masan-RPE interface (section Domain
+       cycles) requires the SoC to start a writing domain no more than 15
+       writes ahead of the domains that read its queues.
      - protocol models (broken variant FULL_AT_CYCLE0 in both) and the
        reference model's test of a full queue before cycle 0
    * - R11

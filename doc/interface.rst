@@ -4,8 +4,8 @@ Masan-RPE interface
 Masan-RPE taps the synchronized 5-bit Gray pointers of 32 clock-domain
 crossings, records on which domain cycle each of them moves, and in a later
 run forces every pointer to move on the same domain cycle again. This note
-gives what is seen at the ports and registers, fully enough to verify the
-block from. The plan and its derivations are in the Masan-RPE
+gives what is seen at the ports and registers, in enough detail to verify
+the block against. The sizes and their derivations are in the Masan-RPE
 specification.
 
 Domains and lanes
@@ -454,8 +454,7 @@ source has no free entry, its events are discarded and its cycles are
 counted. Once four entries are free again, an OVERFLOW marker with that
 count is written, and the domain's record ends there. A stop request seen
 while dropping ends the count on the domain cycle that sees it, and no
-STOP marker is written. Replay ends at that
-marker (see End of replay).
+STOP marker is written. Replay ends at that marker (see End of replay).
 
 Stop and errors
 ~~~~~~~~~~~~~~~
@@ -467,7 +466,7 @@ holds the number of bursts written.
 
 An AXI4 error response on B stops the domain of its ID with an ERROR
 marker and sets ``STATUS.AXI_ERR``. A region is full when one burst of it is
-left: the domain then writes ERROR with bit 0 into that last burst and sets
+left. The domain then writes ERROR with bit 0 into that last burst and sets
 ``STATUS.REGION_FULL``. After an error the closing marker may not reach
 DRAM, and ``RECORDED_LEN`` counts the bursts that were written.
 
@@ -486,7 +485,7 @@ errors at its entry and holds ``SCHED_DEPTH`` (4) words ahead.
 At the start edge the scheduler loads its forced pointers from START_LO and
 START_HI. ``force_en`` is high for every lane of the domain from cycle 0
 until replay ends. Every word is taken at its delta from the previous one.
-An event word is applied on its domain cycle: on that cycle ``force_ptr`` of
+An event word is applied on its domain cycle. In that cycle ``force_ptr`` of
 each lane moves on by its advance (in Gray code) and ``match`` is high. A
 pre-advance word is applied in a stalled cycle of its own, inserted ahead of
 its domain cycle, in which ``force_ptr`` moves on and ``match`` stays low.
@@ -514,7 +513,7 @@ The scheduler stalls the domain:
 
 The readiness check uses the live pointers as registered some clock cycles
 before the cycle it decides for (the Masan-RPE specification gives the
-figure). An older live pointer only delays a move, because live pointers
+figure in section Stall contract). An older live pointer only delays a move, because live pointers
 never move backwards.
 
 The cycle count runs only on the cycles for which the scheduler decided
@@ -534,19 +533,18 @@ discarded.
 
 When any domain reaches a STOP, OVERFLOW or ERROR marker at its delta, or
 finds a double-bit error, or is reset alone, or an error response arrives
-on R, replay ends in all domains.
-Every ``force_en``, ``match`` and ``stall`` falls within eight cycles of its
-domain, and ``STATUS`` records the domain and the cause. The eight cycles
-count from the break's arrival in ``mclk``. For a marker, a double-bit error
-or the end of data that is the cycle at which the ending domain's
-scheduler reaches it, plus the status synchronizer into ``mclk``. For an
-error response on R it is the error beat's handshake plus three ``mclk``
-cycles. For a reset
-of one domain alone it is two cycles of the reset domain and three ``mclk``
-cycles after the reset asserts, since the break crosses that domain's reset
+on R, replay ends in all domains. Every ``force_en``, ``match`` and
+``stall`` falls within eight cycles of its domain, and ``STATUS`` records
+the domain and the cause. The eight cycles count from the break's arrival
+in ``mclk``. For a marker, a double-bit error or the end of data that is
+the cycle at which the ending domain's scheduler reaches it, plus the
+status synchronizer into ``mclk``. For an error response on R it is the
+error beat's handshake plus three ``mclk`` cycles. For a reset of one
+domain alone it is two cycles of the reset domain and three ``mclk`` cycles
+after the reset asserts, since the break crosses that domain's reset
 synchronizer and a status synchronizer first. The reset domain's own east
-outputs are low from the first edge of its reset. Replay is exact up
-to the first break and ends cleanly there.
+outputs are low from the first edge of its reset. Replay is exact up to the
+first break and ends cleanly there.
 
 A double-bit error ends replay when the damaged word becomes the next word
 to apply, so every word before it is applied on its recorded cycle. A word
@@ -575,9 +573,9 @@ transfer while the logic behind it is in reset.
      - Resets the cpu lanes, assembler and scheduler and empties the cpu
        record and replay FIFOs on both sides. The cpu east outputs are 0
        from the first ``cclk`` edge of the reset on. The cpu domain's
-       record or replay ends (record: no closing marker is written for it,
-       ``STATUS.DOMAIN_RESET`` is set; replay: replay ends in all domains).
-       The cpu domain takes part again only after the next arm.
+       record or replay ends. In record no closing marker is written for
+       it and ``STATUS.DOMAIN_RESET`` is set. In replay, replay ends in all
+       domains. The cpu domain takes part again only after the next arm.
    * - ``nrst_n``
      - The same for the noc domain.
    * - ``mrst_n``
@@ -743,8 +741,8 @@ Ring arbitration
 ~~~~~~~~~~~~~~~~
 
 The ring is four single-port banks of 256 words. Word address ``w`` lies
-in bank ``w mod 4`` at row ``w / 4``. Every access moves an aligned pair:
-banks 0 and 1 or banks 2 and 3, at one row. Each cycle the writer (merge in
+in bank ``w mod 4`` at row ``w / 4``. Every access moves an aligned pair
+of banks (0 and 1, or 2 and 3) at one row. Each cycle the writer (merge in
 record, fill in replay) and the reader (spill in record, steering in
 replay) may each ask for one bank pair. When both ask for the same pair,
 the reader wins and the writer tries again in the next cycle. Segments lie
