@@ -5,8 +5,7 @@ We ran the bench gate ``signoff run signoff/masan_rpe.toml --only
 lock,design,bench`` on c568680, whose bench is that of 16d665e (RTL of
 df34d76, twelve runs, 20.2 s of simulation on a loaded machine). Every run
 printed BENCH PASS. The runs changed since aa89484 add 5 us of simulated
-time, all of it in ``resets_record``.
-Coverage on 3332d96 reached 98.9% of lines (1,181 of 1,194) and 97.9% of
+time, all of it in ``resets_record``. Coverage on 3332d96 reached 98.9% of lines (1,181 of 1,194) and 97.9% of
 branches (518 of 529), as before. The mutants check on 3332d96 caught 29 of
 30 mutants drawn over all modules and 19 of 20 in control logic, one more
 of each being proved equivalent. Against the bench of aa89484 this is one
@@ -78,8 +77,8 @@ rests on a single latency:
 * ``masan_scheduler.sv:202``, ``!entry_marker`` stuck at 1 in the cpu
   scheduler, is caught by ``ecc``. The run plants a PAD, two unused kinds
   and a second pair of START words after START_HI in each region, each with
-  its own delta and payload. The interface note (Replay) gives what replay
-  does with them, which is to drop them. The mutant applies the PAD as an
+  its own delta and payload. The Masan-RPE interface (section Replay)
+  gives what replay does with them, which is to drop them. The mutant applies the PAD as an
   event word, and the cpu domain then stalls at cycle 2 until the run
   fails on its timeout.
 * ``masan_async_fifo.sv:201``, the handshake clear of the cpu record FIFO's
@@ -94,7 +93,8 @@ rests on a single latency:
   the range unnoticed.
 
 Two mutants survive. Both lie in a noc domain's reset, and we found no
-sequence at the pins that the interface note allows which shows either.
+sequence at the pins that the Masan-RPE interface allows which shows
+either.
 
 * ``masan_domain_link.sv:79``, the noc link's reset stuck inactive for
   ``armed_d`` alone. Its only reader is ``echo``, which keeps its reset.
@@ -127,6 +127,6 @@ sequence at the pins that the interface note allows which shows either.
   the mutant does not start. That start writes no word, stall or count.
   Its one-cycle running level could reach STATUS.RUNNING only for a cycle
   or two of ``mclk`` and only while the domain's ENDED bit is still clear,
-  and the interface note gives no value for RUNNING there. ``resets_record``
+  and the Masan-RPE interface gives no value for RUNNING there. ``resets_record``
   now resets the noc domain between runs and at the arm, and checks
   DOMAIN_RESET and the next noc record. The mutant passes these checks.

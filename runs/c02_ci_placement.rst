@@ -12,7 +12,8 @@ floorplan check and the failing inputs of our own checks.
 Placed timing at SS with ideal clocks and placement parasitics (our
 ``flow/scripts/clock_timing.tcl``, ``constraints/func.sdc``) met on every
 clock. The scheduler's readiness compare, -101.3 ps in r06, now starts from
-flops and has +57.8 ps.
+flops and has +57.8 ps. Paths through the SRAM macros rest on their
+typical-only views, so their slacks are estimates.
 
 .. code-block:: text
 

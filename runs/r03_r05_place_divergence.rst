@@ -19,7 +19,7 @@ divergence. The regions were neither too small nor over the halos.
 
 We added a register stage per pair on the bank address, enables and
 write data in the RTL (138 flops a pair) and fenced those in r05. The
-same pull came back: the region's overflow fell to 0.156 by iteration 80
+same pull came back. The region's overflow fell to 0.156 by iteration 80
 and rose to 0.256 by iteration 170. Making every member FIRM stopped
 placement at once (GPL-0304), since the region then has no movable cell.
 

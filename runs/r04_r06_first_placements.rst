@@ -35,12 +35,15 @@ placed by script. Both ran the whole place stage on 8 threads (18.5 and
      - +129.1
      - +137.6
 
+Paths through the SRAM macros rest on their typical-only views, so
+their slacks are estimates.
+
 In r04 the worst cclk paths were the carries of the 32-bit event and stall
 counters (fifteen OR gates in a row, 810 ps of logic). Splitting them with
 a registered carry removed them in r06. What is left on cclk is the
-scheduler's readiness compare: the synchronized configuration selects the
-operand, then a 5-bit subtract per lane and an all-lanes reduce, 22 cells
-and 780 ps:
+scheduler's readiness compare, in which the synchronized configuration
+selects the operand ahead of a 5-bit subtract per lane and an all-lanes
+reduce (22 cells, 780 ps):
 
 .. code-block:: text
 
@@ -54,7 +57,7 @@ In r04 the reset pin ``rrst_n`` showed -3,187.7 ps, because its 4 ns input
 delay counted against the 833 ps bound on the reset synchronizer. The
 reset inputs are now bounded against the synchronizer alone.
 
-Checks on r06: the floorplan check passed with no failure (138 registers
+On r06 the floorplan check passed with no failure (138 registers
 in each region, chains of 1,944 to 1,945 flops on mclk, 1,090 on cclk,
 2,180 on nclk and 80 on rclk, all 12,217 scan flops stitched), the stage
 checks passed in both modes, and ``signoff run --early`` gave SIGNOFF

@@ -56,8 +56,9 @@ synchronizer's first stage).
      - +19.6 / +15.4 / +6.7
 
 Timing here is with propagated clocks and placement parasitics, from our
-own script. Global route of r09 had no overflow (21% usage, M6 at 14.6%),
-but its repair_design sat for over 14 minutes on ``scan_en`` (12,334
-pins), which no stage had buffered because both signed-off SDCs hold it by
-case analysis. The run was stopped, and ``scan_en`` is now freed for
-repair_design at placement.
+own script. Paths through the SRAM macros rest on their typical-only views,
+so their slacks are estimates. Global route of r09 had no overflow (21%
+usage, M6 at 14.6%), but its repair_design sat for over 14 minutes on
+``scan_en`` (12,334 pins), which no stage had buffered because both
+signed-off SDCs hold it by case analysis. The run was stopped, and
+``scan_en`` is now freed for repair_design at placement.

@@ -14,13 +14,13 @@ from ``signoff/masan_rpe.toml`` in that line alone.
      - first lines
    * - crossings
      - pass, 13 of 13
-     - every crossing listed; Gray coding and data stability left to the bench
+     - every crossing listed, Gray coding and data stability left to the bench
    * - structure
      - pass, 7 of 7
      - 62 constant AXI4 outputs and 2 unread response bits listed with their reasons
    * - equiv
      - pass, 6 of 6
-     - compared with ``scan_en`` at 0; scan outputs not compared
+     - compared with ``scan_en`` at 0, scan outputs not compared
    * - gatesim
      - pass, 24 of 24
      - every bench run on the synthesis netlist and on the netlist of this database, from three random starts and from all ones

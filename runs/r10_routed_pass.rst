@@ -1,5 +1,5 @@
 r10: the frozen RTL from synthesis to GDS
-======================================================
+=========================================
 
 r10 ran the flow in one pass from a clean synthesis of df34d76 (the RTL
 freeze) on 8 threads: synthesis, floorplan and placement in 24 minutes,
@@ -118,4 +118,5 @@ against a plan of -60, 0.4 ps outside the tolerance. 25 pins exceed the
 320 ps Liberty slew limit (worst 344.9 ps) on the write-pair nets and a
 50-load pair-select net, since no slew repair follows detailed routing.
 These figures are from our own timing script and the flow's reports, not
-from a sign-off run.
+from a sign-off run. Paths through the SRAM macros rest on their
+typical-only views, so their slacks are estimates.

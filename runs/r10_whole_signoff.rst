@@ -2,11 +2,11 @@ r10: the whole sign-off run
 ===========================
 
 ``signoff run signoff/masan_rpe.toml`` on r10's routed database, GDS and
-synthesis netlist (RTL df34d76) gave SIGNOFF FAIL: 24 checks passed, grid,
+synthesis netlist (RTL df34d76) gave SIGNOFF FAIL. 24 checks passed, grid,
 clocks and record failed, and rtl and electrical stayed open on their
 pending rows. The grid item that failed was the pending row itself, which
 named a fault of the global-route database that the final stage had
-mended; the row is now gone.
+mended. The row is now gone.
 
 .. code-block:: text
 
@@ -33,7 +33,7 @@ mended; the row is now gone.
    * - hold slack, worst
      - +15.0 ps (FF)
    * - static IR drop
-     - 10.7 mV, 1.52% (estimate: the macros' power is their Liberty and stated figures)
+     - 10.7 mV, 1.52% (estimate, the macros' power being their Liberty and stated figures)
    * - power at the workload
      - 76.6 mW, of which 61.4 mW in the macros (estimate, typical views only)
    * - clock latency and skew
@@ -54,13 +54,13 @@ typical-only views and are estimates. ASAP7 has no LVS deck, so lvs traced
 the GDS's metal and vias to the cells' pins and extracted no device.
 
 The clocks miss and the slew miss share a cause with the ``mclk`` tree's
-insertion and skew: the tree reaches the north-east corner late and the
+insertion and skew. The tree reaches the north-east corner late, and the
 write-pair nets run across both channels without repair after routing.
 The record check needs ``runs/signoff.csv``, which a ``--record`` run
 writes. It was not made.
 
 Our own checks on the final netlist (``make scan-flush``, ``make
-reset-unknowns`` with ``6_final.v``) passed: all 11,541 scan flops lie on
-the eight chains and each chain flushed its pattern after its length
+reset-unknowns`` with ``6_final.v``) passed. All 11,541 scan flops lie on
+the eight chains, each chain flushed its pattern after its length
 (1,898 to 1,899 cycles on ``mclk``, 967 on ``cclk``, 1,934 on ``nclk``, 80
 on ``rclk``), and no control output was unknown after any reset.

@@ -2,10 +2,10 @@ r11: registers kept apart, a new clock tree, and the route to GDS
 ==================================================================
 
 r11 ran the flow from a clean synthesis of the frozen RTL (df34d76, no RTL
-change) with the flow of commit bf263e3: synthesis, floorplan and placement on 10 threads,
-then the clock tree, global route, detailed route and the final stage on
-12 threads. It answers three misses of r10's whole sign-off run: the
-``rtl`` check, the ``mclk`` tree and the slew violations.
+change) with the flow of commit bf263e3. Synthesis, floorplan and placement
+ran on 10 threads, and the clock tree, global route, detailed route and the
+final stage on 12 threads. It answers three misses of r10's whole sign-off
+run: the ``rtl`` check, the ``mclk`` tree and the slew violations.
 
 The RTL comparison
 ------------------
@@ -18,15 +18,15 @@ r10's ``rtl`` check left 127 RTL registers without partner:
    FAIL registers: 3156 of 11636 registers' next states differ from the RTL
    note: 127 registers of the RTL have no partner: domain_config[6], ...
 
-Diagnosis, from Yosys on small cases: ``opt_merge`` merges registers with
-the same inputs (the two ``mclk_up`` flags of the domain links, the top
-bits of a Gray and a binary pointer), ``wreduce`` drops repeated bits of
-one register (``force_en <= {LANES{force_en_2}}`` kept one flop of 12),
-and the FSM pass re-encoded ``u_axi.last_fill`` and ``last_spill``. A
+Small cases run through Yosys show three causes. ``opt_merge`` merges
+registers with the same inputs (the two ``mclk_up`` flags of the domain
+links, the top bits of a Gray and a binary pointer), ``wreduce`` drops
+repeated bits of one register (``force_en <= {LANES{force_en_2}}`` kept
+one flop of 12), and the FSM pass re-encoded ``u_axi.last_fill`` and ``last_spill``. A
 ``keep`` attribute on a word-level register cell did not stop ``wreduce``.
 
-Fix: ``flow/scripts/synth_keep_registers.tcl`` (``SYNTH_CANONICALIZE_TCL``)
-maps every register to one cell a bit with ``simplemap`` and puts ``keep``
+The fix, ``flow/scripts/synth_keep_registers.tcl``
+(``SYNTH_CANONICALIZE_TCL``), maps every register to one cell a bit with ``simplemap`` and puts ``keep``
 on each, and ``SYNTH_ARGS`` adds ``-nofsm``. The netlist has 11,627 flops
 against 11,541. ``signoff run --only rtl`` on that synthesis netlist (a
 trial configuration pointing ``files.odb`` at ``1_synth.odb``):
@@ -41,7 +41,7 @@ configuration changes, all made: the binary FIFO pointers no longer cross
 and left the Gray entry, ``u_cpu_link.mclk_up`` (no longer merged) joined
 the reset entry, and ``axi_bresp[0]`` and ``axi_rresp[0]`` are read by
 kept registers, so their ``unread_input`` allowance went. Crossings then
-passed 15 of 15; structure failed only on the scan ports, which the trial
+passed 15 of 15. Structure failed only on the scan ports, which the trial
 netlist had not stitched.
 
 The mclk tree
@@ -123,7 +123,7 @@ Two post-tree rewrites were tried first on r10's placement through the
 whole tree step and dropped: moving far sinks to the nearest last-level
 buffer (``mclk`` insertion 437.1 ps, skew 140.9 ps, since the receiving
 buffers were overloaded) and moving every level buffer to the centre of
-its loads (438.8 and 131.6 ps; paths then zig-zag through the middle).
+its loads (438.8 and 131.6 ps, since paths then zig-zag through the middle).
 
 After the tree step on r11's placement (``scripts/design_metrics.tcl``,
 placement parasitics, SS), the ``mclk`` port registers lay within 35.9 ps
@@ -134,7 +134,7 @@ and 49 ``mclk`` registers on four leaf nets below 300 ps.
 ``flow/scripts/clock_trim.tcl`` delays registers more than 75 ps ahead of
 their domain's latest with BUFx2 cells. Its first version missed every
 register with a bus index (an unescaped ``findInst`` name) and ran before
-repair and legalization, which moved ``nclk`` arrivals by up to 30 ps; it
+repair and legalization, which moved ``nclk`` arrivals by up to 30 ps. It
 now runs last. On the tree database it added five buffers:
 
 .. code-block:: text
@@ -174,7 +174,7 @@ Slew after routing
 r10's sign-off found 25 pins over the 320 ps slew limit (worst 344.9 ps
 on ``_51384_/A``, a 50-load write-pair net driven by a BUFx5) and one
 driver at 25.5 fF. The flow's own extraction of the same database counted
-none: the timer had not read it.
+none, because the timer had not read it.
 
 .. code-block:: text
 
@@ -193,8 +193,8 @@ inside the limits (``SLEW_MARGIN``, ``CAP_MARGIN``).
 Routed results
 --------------
 
-Global route: no overflow (21.02% of resources), setup met after its
-repair (worst +1.2 ps with global-route parasitics), 92 hold buffers.
+Global route had no overflow (21.02% of resources) and met setup after its
+repair (worst +1.2 ps with global-route parasitics), with 92 hold buffers.
 Detailed route took 1 h 41 min on 12 threads and ended clean:
 
 .. code-block:: text
@@ -239,13 +239,16 @@ The whole ``signoff run signoff/masan_rpe.toml --record`` (26.5 min):
      and gds/wires: 9 database shapes missing from the GDS
    FAIL lvs 6 of 7: the same gds/wires item
 
-Diagnosis of the last three: r10's final DEF held 85,907 patch
+Slack through the SRAM macros and the power figure rest on the macros'
+typical-only views and are estimates.
+
+The last three failures have one cause. r10's final DEF held 85,907 patch
 rectangles in its routed nets, r11's none. The count stage added after
 detailed routing (``post_route_repair.tcl`` in its counting form) ran
-OpenRCX inside the route stage, before 5_2_route.odb was written, and
-extraction re-encodes every net's wire: the router's patches became path
-segments that end without extension. The flow's own final report extracts
-only after writing 6_final.odb for that reason. KLayout warned while
+OpenRCX inside the route stage, before 5_2_route.odb was written.
+Extraction re-encodes every net's wire, and the router's patches became
+path segments that end without extension. The flow's own final report
+extracts only after writing 6_final.odb for that reason. KLayout warned while
 writing the GDS:
 
 .. code-block:: text
@@ -253,7 +256,7 @@ writing the GDS:
    Warning: Joining path (or parts of it) because of short-edged begin or end segments
      (layer M2 (20/0), first point 518004,26388) (line=218199, ...)
 
-Fix: the count stage is gone (electrical is judged by sign-off, and r11
+The count stage is now gone (electrical is judged by sign-off, and r11
 shows the 15% margins sufficed). A script that dropped the 16 stubs no
 longer than half a wire width would have mended the GDS but not the lost
 patches, so it was not used. r12 runs detailed routing again from r11's

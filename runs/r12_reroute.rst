@@ -11,7 +11,7 @@ whole sign-off run judged it with ``-D variant=r12``.
 Detailed routing took 1 h 23 min and followed r11's passes exactly
 (17,408, 1,933, 1,237, 19, 3, 3, then 0 violations). The final DEF holds
 85,542 patch rectangles in its routed nets (r11's held none), and KLayout
-wrote the GDS without a "Joining path" warning (r11: 10).
+wrote the GDS without a "Joining path" warning (r11 had ten).
 
 Our checks on the routed database (``make checks`` and ``make
 offset-schedule`` with ``FLOW_RESULTS`` on the variant) gave the same
@@ -38,9 +38,10 @@ before it started:
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS masan_rpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Figures: setup slack +24.3 ps, hold slack +5.6 ps (all modes and
+The run gave setup slack +24.3 ps and hold slack +5.6 ps (all modes and
 corners), 76.9 mW at the workload (an estimate on the macros' typical
-views), 0 router violations, cell area 8,369 um2 by sign-off's count. The
-figures written to ``runs/signoff.csv`` equal r11's. The routed instance
-count (55,135 against about 48,000) is a planning target that sign-off does
-not judge; it stays in ``signoff/pending``.
+views), 0 router violations and a cell area of 8,369 um2 by sign-off's
+count. Slack on paths through the SRAM macros is an estimate for the same
+reason. The figures written to ``runs/signoff.csv`` equal r11's. The routed
+instance count (55,135 against about 48,000) is a planning target that
+sign-off does not judge, and it stays in ``signoff/pending``.
