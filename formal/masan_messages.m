@@ -11,7 +11,7 @@ const
 
   -- BROKEN VARIANTS, switched on by run_models.sh
   SHARED_RING: false;            -- one ring in merge order instead of a segment a domain
-  FREEZE_SYNC: false;            -- tapped synchronizers stop while their domain is stalled (finding D4)
+  FREEZE_SYNC: false;            -- tapped synchronizers stop while their domain is stalled (design review, D4)
   FULL_AT_CYCLE0: false;         -- a tapped queue may fill up before its reader's cycle 0
   RESTING_LANES: false;          -- readiness also checks the lanes that a word does not move
   FORCE_LATE: false;             -- an event's forced pointers reach the domain one cycle late

@@ -14,12 +14,12 @@ const
   QUIET_DELTA: 3;                -- scaled from 65,535
 
   -- BROKEN VARIANTS, switched on by run_models.sh
-  COUNT_ON_PIN: false;           -- count runs on the registered stall pin (finding D1)
+  COUNT_ON_PIN: false;           -- count runs on the registered stall pin (design review, D1)
   UNEQUAL_REGISTERS: false;      -- stall passes through one register fewer than force and match
   PRE_DELTA_ZERO: false;         -- pre-advance delta 0, applied when it reaches the head
   PRE_ON_DOMAIN_CYCLE: false;    -- a pre-advance word is applied on a domain cycle
   SKIP_READINESS: false;         -- no readiness check
-  FREEZE_LIVE: false;            -- tapped synchronizer stops while its domain is stalled (finding D4)
+  FREEZE_LIVE: false;            -- tapped synchronizer stops while its domain is stalled (design review, D4)
   FULL_AT_CYCLE0: false;         -- the tapped queue may fill up before cycle 0
 
 type
@@ -170,7 +170,7 @@ end;
 end;
 
 -- RECORD OF ONE DOMAIN CYCLE
--- The record is made lazily: the next recorded domain cycle is chosen once
+-- The record is made lazily. The next recorded domain cycle is chosen once
 -- the supply is empty, which keeps the state small without losing a stream.
 -- stall_move: steps of the far pointer while the domain is record-stalled
 -- room_from: first of those steps in which the FIFO has room (beyond them: room only after the movement)

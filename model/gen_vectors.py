@@ -120,9 +120,9 @@ stalled clock cycle in which force_ptr moves on and match stays low.
 The first line with the ended bit starts at the clock cycle for which the
 scheduler reaches the STOP word at its delta, and the ended lines cover 16
 clock cycles. From then on force_en, match and stall must fall and stay
-low. The interface allows them eight cycles of the domain after the break
-reaches ``mclk``, which is at most 14 cycles after the first ended line, so
-they must be low on the last line. force_ptr is not checked after the end.
+low. The Masan-RPE interface (End of replay) allows them eight cycles of
+the domain after the break reaches ``mclk``, which is at most 14 cycles
+after the first ended line, so they must be low on the last line. force_ptr is not checked after the end.
 
 The taps lead the recorded pointers by eight domain cycles, so the live
 pointers never hold replay back. In case 3 the tap of cpu lane 0 instead
@@ -132,8 +132,8 @@ Lane 0 never moves in that record, and the readiness check covers only the
 lanes that a word moves, so this must not stall the domain. The generator
 checks that the expected pins are the same for every readiness latency
 from 4 to 8 clock cycles, so they do not depend on the figure that the
-specification gives. Replay stalls therefore come from pre-advance words
-alone, and any other stall seen on the pins is a mismatch.
+Masan-RPE specification gives (Stall contract). Replay stalls therefore
+come from pre-advance words alone, and any other stall seen on the pins is a mismatch.
 """
 
 import sys

@@ -287,7 +287,7 @@ def record(domain, runs, stop_cycle, drop=False):
             reference = tuple(live)
             continue
 
-        # drop mode: discarded cycles are counted up to the stop, and the marker waits for four free entries
+        # in drop mode, discarded cycles are counted up to the stop, and the marker waits for four free entries
         if drop_first is not None:
             if source == RUNNING:
                 return close(OVERFLOW, drop_first, clock, drop_delta, min(dropped_cycles, OVERFLOW_LIMIT))
