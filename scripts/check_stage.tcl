@@ -36,17 +36,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# check_power_grid misreads macro pins while the cells are unplaced, so the
-# grid is judged from placement on.
+# check_power_grid misreads macro pins while the cells are unplaced, and
+# finds every rail cut while global placement leaves cells off the rows, so
+# the grid is judged from legal placement on.
+set row_origins [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set row_origins $row_y [list $row_x [[$row getSite] getWidth]]
+}
 set unplaced 0
+set off_rows 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
+  } elseif {![[$inst getMaster] isBlock]} {
+    lassign [$inst getOrigin] inst_x inst_y
+    if {![dict exists $row_origins $inst_y]} {
+      incr off_rows
+    } else {
+      lassign [dict get $row_origins $inst_y] row_x site_width
+      if {($inst_x - $row_x) % $site_width != 0} {
+        incr off_rows
+      }
+    }
   }
 }
 foreach net {VDD VSS} {
   if {$unplaced > 0} {
     puts "unjudged $net grid, $unplaced cells unplaced"
+  } elseif {$off_rows > 0} {
+    puts "unjudged $net grid, $off_rows cells off the rows"
   } elseif {[$block findNet $net] eq "NULL"} {
     puts "missing $net"
   } elseif {[llength [[$block findNet $net] getSWires]] == 0} {
