@@ -69,9 +69,9 @@ global_route -start_incremental
 
 # MACRO CLOCK OFFSETS
 # Each macro clock pin is driven by macro_clock_buffer_N and any delay
-# buffers ahead of it (post_cts.tcl). Their drive strengths and threshold
-# voltages are swapped to bring the routed offset from the mean register
-# arrival nearest its plan, at the slow corner.
+# buffers ahead of it (post_cts.tcl). Their threshold voltages are swapped
+# to bring the routed offset from the mean register arrival nearest its
+# plan, at the slow corner.
 set ::planned_offsets {}
 set table [open $::env(MASAN_OFFSETS)]
 gets $table
@@ -103,17 +103,18 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# Each cell of a pin's chain tries every choice in turn, the others held,
-# since the timer takes seconds for each swap.
-set buffer_choices {}
-set delay_choices {}
-foreach flavor {L R} {
-  foreach size {4 6f 8 10 12} {
-    lappend buffer_choices BUFx${size}_ASAP7_75t_$flavor
-  }
-  foreach size {2 3 4} {
-    lappend delay_choices BUFx${size}_ASAP7_75t_$flavor
-  }
+# Only the threshold voltage is swapped. The flavours share one footprint
+# and pin shapes, so no wire needs routing again. Size swaps made the router
+# pass over the whole die and stop on DRT-1231 (run r13). Each cell of a
+# pin's chain tries every flavour in turn, the others held, since the timer
+# takes seconds for each swap.
+proc flavours {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return [lmap flavour {L R SL} {string cat $base _ASAP7_75t_ $flavour}]
+}
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
 }
 set offset_swaps 0
 array set mean_of {}
@@ -148,8 +149,8 @@ foreach row $::planned_offsets {
       set error $before
       if {abs($before) > 3.0} {
         foreach cell $cells {
-          set choices [expr {$cell eq $driver ? $buffer_choices : $delay_choices}]
           set kept [[$cell getMaster] getName]
+          set choices [flavours $kept]
           foreach master $choices {
             if {$master eq $kept} {
               continue
@@ -168,7 +169,6 @@ foreach row $::planned_offsets {
       }
       foreach cell $cells old $original {
         if {[[$cell getMaster] getName] ne $old} {
-          $cell setPlacementStatus PLACED
           incr offset_swaps
         }
       }
@@ -208,10 +208,15 @@ worst_slacks "After repair, before routing:"
 lassign [snapshot] insts_after nets_after
 set resized 0
 set added 0
+set swapped 0
 dict for {name entry} $insts_after {
   if {![dict exists $insts_before $name]} {
     incr added
-  } elseif {[lindex [dict get $insts_before $name] 0] ne [lindex $entry 0]} {
+  } elseif {[lindex [dict get $insts_before $name] 0] eq [lindex $entry 0]} {
+    continue
+  } elseif {[footprint [lindex [dict get $insts_before $name] 0]] eq [footprint [lindex $entry 0]]} {
+    incr swapped
+  } else {
     [$block findInst $name] setPlacementStatus PLACED
     incr resized
   }
@@ -234,7 +239,13 @@ lassign [snapshot] insts_placed nets_placed
 set moved 0
 set touched_insts {}
 dict for {name entry} $insts_placed {
-  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $entry} {
+  if {![dict exists $insts_before $name]} {
+    lappend touched_insts $name
+    continue
+  }
+  set old [dict get $insts_before $name]
+  set same_footprint [expr {[footprint [lindex $old 0]] eq [footprint [lindex $entry 0]]}]
+  if {!$same_footprint || [lrange $old 1 2] ne [lrange $entry 1 2]} {
     lappend touched_insts $name
     if {[dict exists $insts_before $name] && [lrange [dict get $insts_before $name] 1 2] ne [lrange $entry 1 2]} {
       incr moved
@@ -261,13 +272,13 @@ foreach name [dict keys $touched_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-note "Cells added $added, removed $removed, resized $resized, moved $moved; nets to route again [dict size $touched_nets]"
+note "Cells added $added, removed $removed, resized $resized, moved $moved, threshold voltage swapped $swapped; nets to route again [dict size $touched_nets]"
 
 # ROUTE THE TOUCHED NETS
 # The same router settings as the flow's detailed route. A routed block can
 # stop the router with DRT-1231 (a pin without an access point) on nets that
-# were not touched; those nets lose their wires too, and the route is run
-# again, up to three times.
+# were not touched. The nets of the pins that the log names lose their wires
+# too, and the route is run again, up to three times.
 global_route -end_incremental
 if {[dict size $touched_nets] > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
@@ -286,11 +297,14 @@ if {[dict size $touched_nets] > 0} {
       utl::error FLW 951 "ECO detailed route failed: $message"
     }
     set cleared 0
-    foreach word [regexp -all -inline {[^\s,()]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
+    set log [open $::env(LOG_DIR)/5_4_eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    foreach {line pin} $pins {
+      set net "NULL"
+      foreach name [list $pin [string map {"\\" ""} $pin]] {
+        set iterm [$block findITerm $name]
+        if {$net eq "NULL" && $iterm ne "NULL"} {
           set net [$iterm getNet]
         }
       }
