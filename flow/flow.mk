@@ -59,10 +59,14 @@ route: place
 # The ECO session reads that SPEF for both corners, repairs, reroutes only the
 # nets it touched and hands its database to the final stage as 6_1_fill.
 ECO_RUN = $(ORFS) $(AFTER_SYNTH) run
-eco: route
-	rm -f $(FLOW_RESULTS)/5_4_eco.spef $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+$(FLOW_RESULTS)/5_4_eco.spef: $(FLOW_RESULTS)/5_route.odb
+	rm -f $@
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	test -s $(FLOW_RESULTS)/5_4_eco.spef
+	test -s $@
+
+eco: route
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.spef
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(FLOW_RESULTS)/5_4_eco.odb
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
