@@ -79,7 +79,6 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-global_route -start_incremental
 
 # MACRO CLOCK OFFSETS
 # Each macro clock pin is driven by macro_clock_buffer_N and any delay
@@ -201,18 +200,29 @@ note "Offset cells swapped: $offset_swaps"
 # report says so.
 set eco_hold_margin 5
 set eco_setup_margin 0
+set repair_hold [expr {[worst_slack -min] < $eco_hold_margin}]
+set repair_design [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set repair_setup [expr {[worst_slack -max] < $eco_setup_margin}]
+
+# Incremental global route marks every net of a swapped cell for routing
+# again and drops its wires (19 nets in r13), so it starts only here, after
+# the threshold-voltage swaps, and only when a repair will run.
+set incremental [expr {$repair_hold || $repair_design || $repair_setup}]
+if {$incremental} {
+  global_route -start_incremental
+}
 proc eco_repair {label command} {
   if {[catch {uplevel #0 $command} message]} {
     note "$label stopped: $message"
   }
 }
-if {[worst_slack -min] < $eco_hold_margin} {
+if {$repair_hold} {
   eco_repair "Hold repair" [list repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap]
 }
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+if {$repair_design} {
   eco_repair "Slew and capacitance repair" [list repair_design -slew_margin 5 -cap_margin 5]
 }
-if {[worst_slack -max] < $eco_setup_margin} {
+if {$repair_setup} {
   eco_repair "Setup repair" [list repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap]
 }
 worst_slacks "After repair, before routing:"
@@ -293,7 +303,9 @@ note "Cells added $added, removed $removed, resized $resized, moved $moved, thre
 # stop the router with DRT-1231 (a pin without an access point) on nets that
 # were not touched. The nets of the pins that the log names lose their wires
 # too, and the route is run again, up to three times.
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+}
 if {[dict size $touched_nets] > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
   append_env_var route_args OR_SEED -or_seed 1
