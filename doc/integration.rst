@@ -39,6 +39,52 @@ freely at the block, through record stalls and replay stalls alike.
 must be clocked by the same ``mclk``, at the same phase at the block's
 boundary, because the AXI4 port budgets below assume one clock on both ends.
 
+Each clock has its own tree from its pin. The SoC tree can balance to the
+block's insertion below, measured on the routed database of run r13 with
+its extracted parasitics. Insertion is the latest register clock pin,
+skew is the spread over the registers away from scheduled endpoints, and
+the mean is the mean arrival at those registers, which the port budgets
+count from. Figures through the SRAMs rest on their typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion SS
+     - insertion FF
+     - mean SS
+     - mean FF
+     - skew SS
+     - skew FF
+   * - ``mclk``
+     - 308.3 ps
+     - 204.3 ps
+     - 277.3 ps
+     - 180.4 ps
+     - 57.8 ps
+     - 47.4 ps
+   * - ``cclk``
+     - 259.8 ps
+     - 154.2 ps
+     - 243.9 ps
+     - 140.9 ps
+     - 33.8 ps
+     - 30.0 ps
+   * - ``nclk``
+     - 268.7 ps
+     - 157.8 ps
+     - 250.6 ps
+     - 143.2 ps
+     - 66.1 ps
+     - 28.1 ps
+   * - ``rclk``
+     - not measured
+     - not measured
+     - 81.3 ps
+     - 46.7 ps
+     - 2.3 ps
+     - 3.0 ps
+
 The block waits on two things while a domain is stalled, so both must run on
 free-running clocks, ahead of the stall gate:
 
@@ -119,6 +165,13 @@ A run goes as follows, for record and replay alike:
 A start raised before the arm reaches its domain is taken only on the first
 edge after the arm arrives, which moves cycle 0. Step 2 is there to avoid
 this.
+
+In replay, a crossing's queue must hold fewer than 16 unread entries when
+its reading domain's start edge comes (design review, R10). The 5-bit
+pointers cannot tell a queue of 16 from an empty one, and the reading
+domain would then be held in cycle 0. The SoC meets this by starting a
+writing domain no more than 15 writes ahead of the domains that read its
+queues.
 
 Resets
 ------
@@ -238,10 +291,9 @@ straight from one.
 Physical
 --------
 
-The block is one flat level. Its core is about 164 by 102.5 um, long east to
-west, plus the core margin. That is the plan's estimate. The floorplan sizes
-the core from the synthesized netlist, and the runs table gives the outline
-that results. The pins are on four edges:
+The block is one flat level. Its die is 190.674 by 121.230 um (23,115.4
+um2), with the core 2.16 um inside each edge, fixed from the frozen netlist
+("Masan-RPE specification", Area and outline). The pins are on four edges:
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +305,9 @@ that results. The pins are on four edges:
    * - east
      - ``*_force_ptr``, ``*_force_en``, ``*_match``, ``*_stall``
    * - south
-     - ``axi_*``, ``mclk``, ``nclk``, ``mrst_n``, ``nrst_n``
+     - from the west, ``axi_aw*``, ``axi_w*`` and ``axi_b*``, then ``mclk``
+       and ``mrst_n`` at the middle, then ``axi_ar*`` and ``axi_r*``, then
+       ``nclk`` and ``nrst_n`` at 0.8 of the edge
    * - north
      - ``reg_*``, ``scan_*``, ``test_mode``, ``cclk``, ``rclk``, ``crst_n``,
        ``rrst_n``
@@ -264,8 +318,33 @@ of the supply, from the M7 pins down. Because the block is a single level,
 the 3% is all this level's, and the drop of the SoC grid up to the M7
 pins comes on top of it in the SoC's budget. The eight macros draw about
 28 mW (4 mW a trace bank, 3 mW a FIFO macro, estimates from typical-only
-views). The cell power comes from the workload run on the final netlist,
-which has not been run yet.
+views). The workload run on the final netlist of run r12 gave 76.9 mW in
+all at TT, and sign-off read a static drop of 1.51% on VDD and 1.54% on
+VSS, with the supply fed at every M7 strap pin. Both are estimates on the
+macros' typical-only views. The final netlist of r13 fails the workload
+run (a fault of its clock-tree stage, listed as open in the README), so
+r13 has no power or drop figure of its own.
+
+Offset schedule
+---------------
+
+The macro clock pins are clocked early on purpose, by a planned offset
+from the mean clock arrival at the registers of their domain ("Masan-RPE
+specification", Clock trees and the offset schedule). The SoC needs the
+offsets only to read the block's timing models, because the offsets lie
+inside the block. ``offset_schedule.csv`` (in ``runs/`` and in the views)
+has one row for each macro clock pin and corner, with these columns:
+
+* ``endpoint`` and ``clock``: the macro pin and the clock that drives it
+* ``corner``: SS or FF
+* ``planned_ps``: the planned offset, negative for an early clock
+* ``routed_ps``: the offset measured on the routed and extracted database
+* ``reason``: why the pin is early
+
+The plan holds at SS, where each routed offset must lie within 15 ps of
+it. At FF the offsets shrink to a little over half, and sign-off judges
+their hold at that corner. The SRAMs have typical views only, so every
+figure in the schedule is an estimate.
 
 Test
 ----

@@ -19,8 +19,8 @@ recorded pointers on the recorded cycles and stalls its domain's clock when
 the domain runs ahead.
 
 The block is implemented flat, as one level named ``masan_rpe`` in ASAP7 at
-1.0 GHz. It is planned at about 48,000 placed instances with eight SRAM
-macros, and it is signed off in two modes at the SS and FF corners. What is
+1.0 GHz. It has about 49,400 placed and 54,700 routed standard-cell
+instances (run r13) with eight SRAM macros, and it is signed off in two modes at the SS and FF corners. What is
 seen at the ports and registers is given in the note "Masan-RPE interface",
 which rules where the two documents differ.
 
@@ -108,18 +108,33 @@ The sizing parameter is ``SCHED_DEPTH``, the number of words that each
 scheduler holds ahead, from 4 to 16. Each entry holds a corrected 57-bit
 word and its precomputed flags, about 60 flops, in each of the three
 schedulers, so the depth moves the instance count more than any other
-choice. We chose 4, the depth nearest the planned 48,000 instances.
+choice. We chose 4, the smallest depth allowed. The plan had estimated
+about 48,000 placed instances, assuming 5% growth from placement to
+routing. The design measures as follows (standard-cell instances, taps and
+ties included, fill and decap excluded), with neither padding nor cuts:
 
-The count is taken on the routed database: standard-cell instances, taps
-and ties included, fill and decap excluded. Synthesis of the same RTL gave
-44,453 cells at depth 4 and 46,848 at depth 8, about 600 cells a step. We
-assume 5% growth from placement to routing (clock-tree and hold buffers).
-That puts depth 4 at about 48,600 routed instances, depth 7 at 50,500 and
-depth 8 at 51,100. The workload run still reaches one word a cycle at
-depth 4 (replay 1.206 events a cycle). Run r10 then measured 49,149
-placed cells and 54,999 after the clock tree and hold repair, a growth of
-12% rather than 5%. The routed count will therefore lie near 55,000, above
-the plan even at the smallest depth allowed.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - instances
+     - run
+   * - synthesis
+     - 45,127 cells
+     - r13
+   * - placement
+     - 49,410
+     - r13
+   * - after the clock tree and its repair
+     - 54,429
+     - r13
+   * - routed
+     - 54,680
+     - r13
+
+The clock trees, hold buffers and timing repair add about 11% after
+placement, rather than the 5% assumed. The workload run reaches one word a
+cycle at depth 4 (replay 1.206 events a cycle).
 
 Clocks, modes and resets
 ------------------------
@@ -777,9 +792,18 @@ root (``CTS_ARGS`` in ``flow/config.mk``). With the handling on, every
 level buffer of the ``mclk`` register tree lay in the west half of the
 die and the last level drove leaf buffers up to 120 um away (run r10);
 the record of run r11 gives the trial trees. After timing repair, registers
-more than 75 ps ahead of their domain's latest arrival get BUFx2 delay
-cells in front of their clock pins (``flow/scripts/clock_trim.tcl``), so
-that one early flop on a short branch does not set the domain's skew.
+more than 75 ps ahead of their domain's latest arrival get a delay cell in
+front of their clock pins (``flow/scripts/clock_trim.tcl``), so that one
+early flop on a short branch does not set the domain's skew. The cell is a
+BUFx2, or a BUFx4 where it drives more than eight registers, because a
+BUFx2 on 16 registers gave the worst clock-pin slew of run r12 (57.8 ps at
+TT against 60).
+
+``mclk`` enters at the middle of the south edge. Its registers reach from
+the west tap registers to the east force registers, so from a port at 0.2
+of the edge the east corners set the insertion. A bare tree on r11's
+placement put the latest ``mclk`` register at 353.8 ps with the port there
+and at 325.5 ps with the port in the middle.
 
 An offset is an endpoint's clock arrival less the mean arrival at the other
 registers of its domain. The schedule below is the plan. The routed values
@@ -797,27 +821,27 @@ are measured at SS by our offset check on the routed database.
      - 4, ``mclk``
      - -80 ps
      - read to steering in one cycle, and the banks' 50 ps input hold
-     - -70.9 to -89.1 ps (r11)
+     - -73.6 to -77.2 ps (r13)
    * - record FIFO read clock
      - 2, ``mclk``
      - -60 ps
      - read data into the merge, and input hold
-     - -70.3, -57.6 ps (r11)
+     - -66.1, -57.1 ps (r13)
    * - record FIFO write clock
      - 2, ``cclk`` and ``nclk``
      - -60 ps
      - input hold at the macro
-     - -58.8, -60.3 ps (r11)
+     - -58.0, -64.9 ps (r13)
    * - replay FIFO write clock
      - 2, ``mclk``
      - -60 ps
      - input hold at the macro
-     - -73.2, -51.1 ps (r11)
+     - -73.1, -60.4 ps (r13)
    * - replay FIFO read clock
      - 2, ``cclk`` and ``nclk``
      - -60 ps
      - read data into correction, and input hold
-     - -51.3, -69.2 ps (r11)
+     - -60.7, -63.5 ps (r13)
 
 Each offset is at most 120 ps and must be realized within 15 ps of plan in
 the routed tree at SS. Offsets shrink to a little over half at FF, where
@@ -838,6 +862,13 @@ with a delay cell where that level alone misses the plan by more than 10 ps
 -42 or -84 and cannot meet both -60 and -80 within 15 ps. Hanging a 25 fF
 macro pin on a leaf buffer would also delay that buffer's flops by about
 14 ps. A two-clock macro sits on two trees, one for each clock pin.
+
+After detailed routing the ECO stage (``flow/scripts/eco.tcl``) measures
+each macro clock pin on the extracted database at SS and swaps the
+threshold voltage (LVT, RVT or SLVT) of its buffer and delay cells, one
+cell at a time, to bring the offset nearest its plan. The flavours of a
+cell share its footprint and pin shapes, so no wire is routed again. We aim to land
+every offset within 10 ps of plan, inside the 15 ps of the target.
 
 Hold is repaired at SS and FF together, and hold buffers must stay under 8%
 of standard-cell area, about 400 um2 at the estimate above.
@@ -920,7 +951,7 @@ Targets
      - 52%, within a point
      - floorplan check
    * - size
-     - about 48,000 placed instances
+     - as measured by stage (Units and pipeline), about 49,400 placed
      - count recorded in ``runs/``
 
 Verification plan

@@ -6,14 +6,16 @@ too, with a short record of its own. Figures are at SS (slow corner, 5%
 derates, 10% on the macros, the locked uncertainty) from the flow's
 reports. Placement figures use ideal clocks and placement parasitics.
 WNS and TNS are in ps. The RTL column gives the commit, or the commit
-that followed the working tree a run was made from. Runs c01 to c04 are
-the CI command (``.ci/run``) on a fresh clone, 4 threads.
+that followed the working tree a run was made from. Runs c01 to c05 are
+the CI command (``.ci/run``) on a fresh clone. Slack on paths through the
+SRAM macros rests on their typical-only views and is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - RTL
+     - threads
      - stage reached
      - cells
      - WNS mclk / cclk / nclk / rclk
@@ -24,6 +26,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - area um2 (util.)
    * - r01
      - e605b22
+     - not recorded
      - synthesis
      - 68,585
      - not timed
@@ -34,6 +37,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 12,524 with macros
    * - r03
      - before 779bb26
+     - not recorded
      - global placement, failed (GPL-0307)
      - 52,970 (synthesis)
      - not reached
@@ -44,6 +48,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not reached
    * - r04
      - before 779bb26
+     - not recorded
      - detailed placement
      - 54,872
      - -45.5 / -99.3 / +129.1 / +782.4
@@ -54,6 +59,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 8,180.9 (51.45%)
    * - r05
      - before 779bb26
+     - not recorded
      - global placement, failed (GPL-0307)
      - 46,737 (synthesis)
      - not reached
@@ -64,6 +70,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not reached
    * - r06
      - before 779bb26
+     - not recorded
      - detailed placement
      - 50,879
      - -14.7 / -101.3 / +137.6 / +784.8
@@ -74,6 +81,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 7,897.1 (52.16%)
    * - r08
      - before 779bb26
+     - not recorded
      - clock tree and repair
      - 64,611
      - -0.1 / -3.6 / +101.1 / >+690
@@ -84,6 +92,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 9,154.5 (57.8%)
    * - r09
      - before 779bb26
+     - not recorded
      - global route, stopped
      - 56,875
      - -1.6 / -2.4 / +101.1 / >+690
@@ -94,6 +103,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 8,590.4 (55.3%)
    * - c01
      - 8690ce8
+     - 4
      - detailed placement (CI, 34.5 min, passed)
      - not read
      - not read
@@ -104,6 +114,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not read
    * - c02
      - 90620b6
+     - 4
      - detailed placement (CI with mutants, 39.9 min, passed)
      - 48,617 (synthesis 44,843)
      - +29.2 / +57.8 / +286.2 / +735.4
@@ -114,6 +125,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 7,529 cells, 3,745 macros (52.00%)
    * - c03
      - fc86203
+     - 4
      - detailed placement (CI with coverage and mutants, 37.8 min, passed)
      - not read
      - not read
@@ -124,6 +136,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not read
    * - r10
      - df34d76
+     - not recorded
      - GDS and whole sign-off run (SIGNOFF FAIL, 24 checks pass)
      - 49,149 placed, 55,337 routed
      - +2.6 / +16.8 / +270.2 / +728.1 routed
@@ -134,6 +147,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 8,388.9 (55.97%) routed
    * - c04
      - 029759c
+     - 4
      - detailed placement (CI with the register-keeping synthesis, 42.4 min, passed)
      - not read
      - not read
@@ -144,6 +158,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - not read
    * - r11
      - df34d76 (flow bf263e3)
+     - 10, then 12
      - GDS and whole sign-off run (SIGNOFF FAIL, 22 checks pass; routing, DRC and LVS broken by an in-stage extraction)
      - 49,439 placed, 55,135 routed
      - +5.6 / +29.6 / +283.0 / +761.0 placed; +24.3 worst routed (sign-off)
@@ -154,6 +169,7 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 7,775 (52.88%) placed, 8,476 routed
    * - r12
      - df34d76 (flow 10e8837)
+     - 14
      - r11's global route routed again, GDS, whole sign-off run: SIGNOFF PASS
      - 55,135 routed
      - +24.3 worst (sign-off, all modes and corners)
@@ -162,3 +178,25 @@ the CI command (``.ci/run``) on a fresh clone, 4 threads.
      - 0 (r11's global route)
      - 0 after detailed route, 0 in the GDS
      - 8,476 routed
+   * - c05
+     - 43af31b
+     - 8 for the flow, beside the bench gate
+     - global placement (CI with the bench and the flow side by side, 18.4 min, passed)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - r13
+     - df34d76 (flow f5b851e)
+     - 12
+     - ``make signoff`` from a clean checkout, GDS, ECO, whole sign-off run: FAIL on ``equiv`` (4 registers) and the gate-level runs of the final netlist, one fault from the clock-tree stage, listed in ``signoff/pending``
+     - 45,127 synthesis, 49,410 placed, 54,680 routed
+     - +29.4 / +20.5 / +278.4 / +764.0 placed; routed setup passes (sign-off, 42 of 42 slack items)
+     - 0 / 0 placed
+     - passes (sign-off, all modes and corners)
+     - 0 (21.70% usage)
+     - 0 after detailed route; DRC, routing and LVS pass
+     - 8,446 routed (55.96% with macros)
