@@ -235,7 +235,7 @@ fault in the clock-tree stage:
 That stage builds the trees, hangs the macro clock pins on their buffers,
 reorders the scan chains (``scan_order.tcl``), repairs timing and trims
 early registers. Which of these rewires the memory lane 4 logic was not
-found in this session. Both rows stand in ``signoff/pending``.
+found before this record was written. The rows stand in ``signoff/pending``.
 
 The ``rtl`` check fails with it (83 of 11,681 registers and one macro
 input, ``u_noc_record_fifo.u_sram.u_macro/wdata_in[0]``, differ from the
