@@ -67,22 +67,30 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
 
-  # The buffer input that takes the last flop's output toward scan_out
-  set tail ""
-  set toward [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  for {set depth 0} {$depth < 12} {incr depth} {
+  # The point where the chain is cut from scan_out: the scan_out port, or
+  # the input of the buffer nearest to the last flop whose way to scan_out
+  # drives nothing else. A buffer that repair put on the last flop's output
+  # can also drive functional loads; taking its input to the new last flop
+  # would change the logic, so the cut stays below such a buffer.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tail $port
+  set exclusive 1
+  set toward [$port getNet]
+  for {set depth 0} {$depth < 12 && $toward ne $net} {incr depth} {
     set driver [$toward getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set tail [[$driver getInst] findITerm A]
-    set toward [$tail getNet]
-    if {$toward eq $net} {
-      break
+    set sinks [expr {[llength [$toward getITerms]] - 1 + [llength [$toward getBTerms]]}]
+    if {$exclusive && $sinks == 1} {
+      set tail [[$driver getInst] findITerm A]
+    } else {
+      set exclusive 0
     }
+    set toward [[[$driver getInst] findITerm A] getNet]
   }
-  if {$tail eq "" || [$tail getNet] ne $net} {
-    utl::error FLW 941 "Chain $chain: no buffer toward scan_out after [[lindex $flops end] getName]."
+  if {$toward ne $net} {
+    utl::error FLW 941 "Chain $chain: no buffer path from [[lindex $flops end] getName] to scan_out."
   }
 
   # Leaves in order of their flops' centre, then flops along each leaf
