@@ -200,3 +200,14 @@ SRAM macros rests on their typical-only views and is an estimate.
      - 0 (21.70% usage)
      - 0 after detailed route; DRC, routing and LVS pass
      - 8,446 routed (55.96% with macros)
+   * - r13b
+     - df34d76 (flow e64a527)
+     - 4
+     - the clock-tree stage again on r13's placement, with the scan-order fix, then ``equiv`` on its database: passes
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
