@@ -383,6 +383,14 @@ def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, 
     start = unpack_lanes(parsed[0].payload, 6) + unpack_lanes(parsed[1].payload, 6)
     forced = list(start[:lanes])
 
+    # Other markers after START_HI are dropped at the scheduler's entry with their delta
+    kept = [index for index, (item, word) in enumerate(zip(decoded, parsed))
+            if index < 2 or item.status == "double" or not word.is_marker or word.kind in CLOSING_KINDS]
+    if arrival is not None:
+        arrival = [arrival[index - 2] for index in kept[2:] if index - 2 < len(arrival)]
+    decoded = [decoded[index] for index in kept]
+    parsed = [parsed[index] for index in kept]
+
     live_cycles = [pointers for _, pointers in expand(live_runs)]
     if not live_cycles:
         raise ModelError("no live pointers")
@@ -438,8 +446,6 @@ def replay(domain, words, live_runs, ready_lag=DEFAULT_READY_LAG, arrival=None, 
             elif due > next_cycle:
                 stall = False
             elif word.is_marker:
-                if word.kind not in CLOSING_KINDS:
-                    raise ModelError(f"word {queue_index}: marker kind {word.kind} inside a record")
                 result.end_clock, result.end_cause = clock, END_CAUSE_OF_KIND[word.kind]
                 if word.kind == ERROR and word.payload & ERROR_END_OF_DATA:
                     result.end_cause = END_OF_DATA

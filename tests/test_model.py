@@ -322,6 +322,22 @@ def simple_replay(domain, moves, stop_cycle, damage=None):
     return recording, model.replay(domain, words, runs)
 
 
+@pytest.mark.parametrize("kind", (model.PAD, model.START_LO, model.START_HI, 6, 15))
+def test_foreign_marker_inside_a_record_is_dropped(kind):
+    runs = script_taps({4: (RUN, {0: 1}), 6: (RUN, {0: 1}), 9: (RUN, {1: 2})}, [0] * 8, 20)
+    recording = model.record(MEM, runs, stop_cycle=12)
+    clean = model.replay(MEM, recording.words, runs)
+    assert clean.end_cause == model.END_STOP
+
+    # the marker's own delta, domain field and payload must not count
+    foreign = model.marker_data(kind, CPU, 7, 0x155)
+    data = recording.data[:3] + [foreign] + recording.data[3:]
+    result = model.replay(MEM, [model.encode(value) for value in data], runs)
+    assert result.end_cause == model.END_STOP
+    assert result.applied == clean.applied
+    assert result.pins == clean.pins
+
+
 def test_double_error_ends_replay_in_every_domain():
     cpu_record, cpu = simple_replay(CPU, range(5, 80, 3), 90)
     noc_record, noc = simple_replay(NOC, range(5, 60, 4), 70, damage=6)
