@@ -37,7 +37,8 @@ not here.
      - One reader and one writer, each moving one word a cycle over four
        interleaved single-port banks. The writer can only gain by taking the
        bank the reader holds, so occupancy never grows. With a 200-cycle read
-       gap every 3,900 cycles a cycle model gave 0.95 events a cycle.
+       gap every 3,900 cycles the review's cycle model gave 0.95 events a
+       cycle. That model is not part of this project and was not rerun.
      - high
      - Each ring access moves an aligned pair (one AXI4 beat), so each side
        needs the ring half the time and catches up at two words a cycle.
