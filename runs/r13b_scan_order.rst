@@ -38,8 +38,8 @@ Run
 ---
 
 r13b is the clock-tree stage (``do-cts``, 4 threads) of e64a527 on r13's
-``3_place.odb``, followed by ``signoff run --only equiv`` on its
-``4_cts.odb``.
+``3_place.odb``, followed by ``signoff run --only equiv`` and then
+``--only rtl,equiv`` on its ``4_cts.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +62,18 @@ r13b is the clock-tree stage (``do-cts``, 4 threads) of e64a527 on r13's
      - pass (6 of 7 items; the seventh was the pending row, which no
        longer had a failure under it)
 
+``rtl`` on the same database passed 7 of 7 items, where r13's final
+netlist failed it on 83 registers and one macro input::
+
+  PASS  rtl          7 of 7 items passed, 728 s
+          note: not a full proof: 257 of 36387 compare points rest on 20000 random cycles
+
+So the ``rtl`` failure of r13 was the same fault.
+
 Not checked
 -----------
 
 r13b stopped after the clock-tree stage and ran on 4 threads, so its
 slack and tree figures are not comparable with r13's and were not read.
-The gate-level bench and ``rtl`` were not run on it. The next clean run
+The gate-level bench was not run on it. The next clean run
 (r14) judges the whole chain.
