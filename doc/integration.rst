@@ -40,7 +40,7 @@ must be clocked by the same ``mclk``, at the same phase at the block's
 boundary, because the AXI4 port budgets below assume one clock on both ends.
 
 Each clock has its own tree from its pin. The SoC tree can balance to the
-block's insertion below, measured on the routed database of run r13 with
+block's insertion below, measured on the routed database of run r14 with
 its extracted parasitics. Insertion is the latest register clock pin,
 skew is the spread over the registers away from scheduled endpoints, and
 the mean is the mean arrival at those registers, which the port budgets
@@ -57,33 +57,33 @@ count from. Figures through the SRAMs rest on their typical-only views.
      - skew SS
      - skew FF
    * - ``mclk``
-     - 308.3 ps
-     - 204.3 ps
-     - 277.3 ps
-     - 180.4 ps
-     - 57.8 ps
-     - 47.4 ps
+     - 307.0 ps
+     - 184.0 ps
+     - 277.5 ps
+     - 161.9 ps
+     - 56.3 ps
+     - 44.3 ps
    * - ``cclk``
-     - 259.8 ps
-     - 154.2 ps
-     - 243.9 ps
-     - 140.9 ps
-     - 33.8 ps
-     - 30.0 ps
+     - 259.3 ps
+     - 151.5 ps
+     - 243.2 ps
+     - 139.8 ps
+     - 34.1 ps
+     - 23.4 ps
    * - ``nclk``
      - 268.7 ps
-     - 157.8 ps
-     - 250.6 ps
-     - 143.2 ps
-     - 66.1 ps
-     - 28.1 ps
+     - 153.2 ps
+     - 251.2 ps
+     - 143.4 ps
+     - 65.7 ps
+     - 37.2 ps
    * - ``rclk``
      - not measured
      - not measured
-     - 81.3 ps
-     - 46.7 ps
-     - 2.3 ps
-     - 3.0 ps
+     - 81.5 ps
+     - 46.8 ps
+     - 2.7 ps
+     - 2.6 ps
 
 The block waits on two things while a domain is stalled, so both must run on
 free-running clocks, ahead of the stall gate:
@@ -318,12 +318,10 @@ of the supply, from the M7 pins down. Because the block is a single level,
 the 3% is all this level's, and the drop of the SoC grid up to the M7
 pins comes on top of it in the SoC's budget. The eight macros draw about
 28 mW (4 mW a trace bank, 3 mW a FIFO macro, estimates from typical-only
-views). The workload run on the final netlist of run r12 gave 76.9 mW in
-all at TT, and sign-off read a static drop of 1.51% on VDD and 1.54% on
+views). The workload run on the final netlist of run r14 gave 76.86 mW in
+all at TT, and sign-off read a static drop of 1.51% on VDD and 1.60% on
 VSS, with the supply fed at every M7 strap pin. Both are estimates on the
-macros' typical-only views. The final netlist of r13 fails the workload
-run (a fault of its clock-tree stage, listed as open in the README), so
-r13 has no power or drop figure of its own.
+macros' typical-only views.
 
 Offset schedule
 ---------------

@@ -20,7 +20,7 @@ the domain runs ahead.
 
 The block is implemented flat, as one level named ``masan_rpe`` in ASAP7 at
 1.0 GHz. It has about 49,400 placed and 54,700 routed standard-cell
-instances (run r13) with eight SRAM macros, and it is signed off in two modes at the SS and FF corners. What is
+instances (run r14) with eight SRAM macros, and it is signed off in two modes at the SS and FF corners. What is
 seen at the ports and registers is given in the note "Masan-RPE interface",
 which rules where the two documents differ.
 
@@ -121,16 +121,16 @@ ties included, fill and decap excluded), with neither padding nor cuts:
      - run
    * - synthesis
      - 45,127 cells
-     - r13
+     - r14
    * - placement
      - 49,410
-     - r13
+     - r14
    * - after the clock tree and its repair
      - 54,429
-     - r13
+     - r14
    * - routed
-     - 54,680
-     - r13
+     - 54,674
+     - r14
 
 The clock trees, hold buffers and timing repair add about 11% after
 placement, rather than the 5% assumed. The workload run reaches one word a
@@ -821,27 +821,27 @@ are measured at SS by our offset check on the routed database.
      - 4, ``mclk``
      - -80 ps
      - read to steering in one cycle, and the banks' 50 ps input hold
-     - -73.6 to -77.2 ps (r13)
+     - -73.2 to -77.6 ps (r14)
    * - record FIFO read clock
      - 2, ``mclk``
      - -60 ps
      - read data into the merge, and input hold
-     - -66.1, -57.1 ps (r13)
+     - -65.5, -57.0 ps (r14)
    * - record FIFO write clock
      - 2, ``cclk`` and ``nclk``
      - -60 ps
      - input hold at the macro
-     - -58.0, -64.9 ps (r13)
+     - -57.9, -55.9 ps (r14)
    * - replay FIFO write clock
      - 2, ``mclk``
      - -60 ps
      - input hold at the macro
-     - -73.1, -60.4 ps (r13)
+     - -73.3, -60.7 ps (r14)
    * - replay FIFO read clock
      - 2, ``cclk`` and ``nclk``
      - -60 ps
      - read data into correction, and input hold
-     - -60.7, -63.5 ps (r13)
+     - -60.9, -63.0 ps (r14)
 
 Each offset is at most 120 ps and must be realized within 15 ps of plan in
 the routed tree at SS. Offsets shrink to a little over half at FF, where

@@ -211,3 +211,14 @@ SRAM macros rests on their typical-only views and is an estimate.
      - not run
      - not run
      - not read
+   * - r14
+     - df34d76 (flow e64a527, commit 4861329)
+     - 12
+     - ``make signoff`` from a clean checkout, GDS, ECO (7 threshold-voltage swaps), whole sign-off run: SIGNOFF PASS, own checks pass
+     - 45,127 synthesis, 49,410 placed, 54,429 after the tree, 54,674 routed
+     - +29.4 / +20.5 / +278.4 / +764.0 placed (r13's placement, repeated); +26.8 worst routed (sign-off, all modes and corners)
+     - 0 / 0 placed
+     - +9.8 worst (sign-off, ``func``, FF)
+     - 0
+     - 0 after detailed route; DRC, routing and LVS pass
+     - 8,338 routed (55.95% with macros)
