@@ -481,11 +481,10 @@ cannot be parsed are failures. It reads:
 ``tests/cases`` that still sources the sign-off helper, and on an FF model
 that the target writes with SS loaded as well.
 
-We built the package from r12 at commit c568680, with the SPEF of the whole
-sign-off run on r12. ``make views`` took 18 minutes, and ``make
-check-views`` passed in under 4 minutes. The reference registers lie within
-1 ps of the mean arrival at each corner. With the hand-off SDC and the
-package's SPEF, the netlist times as follows (ps):
+We built the package from r14's build at commit c75e75a, with the SPEF of
+r14's whole sign-off run. ``make views`` took 21 minutes, beside the release
+run, and ``make check-views`` passed in 3 minutes. With the hand-off SDC and
+the package's SPEF, the netlist times as follows (ps):
 
 .. list-table::
    :header-rows: 1
@@ -496,34 +495,34 @@ package's SPEF, the netlist times as follows (ps):
      - hold, views
      - hold, sign-off
    * - ``func``, SS
-     - 24.3
-     - 24.3
-     - 23.2
-     - 23.2
+     - 26.8
+     - 26.8
+     - 33.7
+     - 34.0
    * - ``func``, TT
-     - 191.8
-     - 194.0
-     - 12.4
-     - 14.7
+     - 200.9
+     - 200.5
+     - 18.5
+     - 18.3
    * - ``func``, FF
-     - 265.7
-     - 266.3
-     - 5.1
-     - 5.6
+     - 269.5
+     - 269.7
+     - 10.2
+     - 9.8
    * - ``shift``, SS
-     - 4977.7
-     - 4977.7
-     - 23.2
-     - 23.2
+     - 4905.8
+     - 4909.5
+     - 33.7
+     - 34.0
 
-At TT and FF the figures differ because sign-off picks the reference
-register at each corner on its own. Clock-to-output runs from 189 to 609 ps
-in the SS model and from 98 to 348 ps in the FF model, with no load on the
-outputs. ``make test-check-views`` failed on both of its inputs as it must.
-The FF model written with SS loaded had the SS clock-to-output on all 441
-clocked outputs. The extraction that stands in when no sign-off run judged
-the database was run once on r12, and its SPEF equals sign-off's but for
-the date.
+The figures differ by up to 4 ps. The hand-off SDC names one reference
+register for all three corners, where sign-off picks one at each corner.
+We take that to be the cause and did not trace it further. Clock-to-output runs from 187.6 to 590.1 ps in the SS model and
+from 97.5 to 337.4 ps in the FF model, with no load on the outputs.
+``make test-check-views`` on the same package failed the check on both of
+its inputs, as it must. The extraction that stands in when no sign-off run
+judged the database was run once on r12, and its SPEF equalled sign-off's
+but for the date.
 
 Not checked
 ~~~~~~~~~~~

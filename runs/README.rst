@@ -222,3 +222,14 @@ SRAM macros rests on their typical-only views and is an estimate.
      - 0
      - 0 after detailed route; DRC, routing and LVS pass
      - 8,338 routed (55.95% with macros)
+   * - r14, release
+     - df34d76 (commit c75e75a)
+     - 12 (r14's build)
+     - ``signoff run --release`` on r14's build: SIGNOFF PASS, 29 checks with the record; tagged ``v1.0``
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - as r14

@@ -106,6 +106,19 @@ early, and the swap to RVT, the slowest threshold voltage, took back 14.2
 ps. The ECO stage has no other lever without rerouting. The figure lies
 inside the 15 ps target and outside our 10 ps aim.
 
+Release run
+-----------
+
+After ``make signoff`` had written ``runs/signoff.csv`` (committed as
+c75e75a), ``signoff run signoff/masan_rpe.toml --release`` judged the same
+build again, with the release bars and the record compared::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS masan_rpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Version 1.0 is the annotated tag ``v1.0`` on c75e75a. ``make views`` built
+the hand-off package from this build in 21 minutes.
+
 Not checked
 -----------
 
