@@ -316,12 +316,53 @@ Signals use M2 to M7. The supply pins are straps on M7, and the SoC grid
 connects to them from above. Static IR drop inside the block is held to 3%
 of the supply, from the M7 pins down. Because the block is a single level,
 the 3% is all this level's, and the drop of the SoC grid up to the M7
-pins comes on top of it in the SoC's budget. The eight macros draw about
-28 mW (4 mW a trace bank, 3 mW a FIFO macro, estimates from typical-only
-views). The workload run on the final netlist of run r14 gave 76.86 mW in
-all at TT, and sign-off read a static drop of 1.51% on VDD and 1.60% on
-VSS, with the supply fed at every M7 strap pin. Both are estimates on the
-macros' typical-only views.
+pins comes on top of it in the SoC's budget.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off of run r14 ran the workload on the final netlist and gave 76.86 mW
+at TT. The total is made up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power at TT (r14)
+     - basis
+   * - clock network
+     - 7.16 mW
+     - standard cells, workload activity
+   * - sequential cells
+     - 6.37 mW
+     - standard cells, workload activity
+   * - combinational cells
+     - 1.92 mW
+     - standard cells, workload activity
+   * - macros, from their Liberty
+     - 33.41 mW (estimate)
+     - the eight macro rows of the instance power table (four FIFO macros
+       22.06 mW, four trace banks 11.34 mW)
+   * - macros, added by sign-off
+     - 28.00 mW (estimate)
+     - ``power.macro_mw`` of the sign-off configuration (4 mW a trace bank,
+       3 mW a FIFO macro)
+   * - total
+     - 76.86 mW (estimate)
+     - the sign-off report's total
+
+Sign-off reports the two macro rows together as one group of 61.41 mW. It
+adds the 28 mW to the macros' Liberty power rather than in place of it, so
+the macros are counted both ways and the total is a high estimate. The
+standard cells and the macros' Liberty power alone come to 48.86 mW in the
+same table. Both macro rows rest on the macros' typical-only views. The
+workload's activity comes from a simulation without cell delays, so glitch
+power is left out of every row.
+
+Sign-off's static IR check of r14 read a worst drop of 1.51% (10.6 mV) on
+VDD and 1.60% (11.2 mV) on VSS, with each supply fed as ideal at its 18 M7
+pin shapes. The check draws the 76.86 mW total, with
+the macros counted both ways, so the drop is a high estimate too.
 
 Offset schedule
 ---------------

@@ -19,10 +19,11 @@ recorded pointers on the recorded cycles and stalls its domain's clock when
 the domain runs ahead.
 
 The block is implemented flat, as one level named ``masan_rpe`` in ASAP7 at
-1.0 GHz. It has about 49,400 placed and 54,700 routed standard-cell
-instances (run r14) with eight SRAM macros, and it is signed off in two modes at the SS and FF corners. What is
-seen at the ports and registers is given in the note "Masan-RPE interface",
-which rules where the two documents differ.
+1.0 GHz. It has 54,674 standard-cell instances after routing in run r14
+(Units and pipeline below) and eight SRAM macros, and it is signed off in
+two modes at the SS and FF corners. What is seen at the ports and registers
+is given in the note "Masan-RPE interface", which rules where the two
+documents differ.
 
 Units and pipeline
 ------------------
@@ -108,10 +109,11 @@ The sizing parameter is ``SCHED_DEPTH``, the number of words that each
 scheduler holds ahead, from 4 to 16. Each entry holds a corrected 57-bit
 word and its precomputed flags, about 60 flops, in each of the three
 schedulers, so the depth moves the instance count more than any other
-choice. We chose 4, the smallest depth allowed. The plan had estimated
-about 48,000 placed instances, assuming 5% growth from placement to
-routing. The design measures as follows (standard-cell instances, taps and
-ties included, fill and decap excluded), with neither padding nor cuts:
+choice. We chose 4, the smallest depth allowed. The architecture plan
+estimated about 48,000 placed instances, with 5% growth from placement to
+routing. That was the plan's estimate. Run r14 measured the design as
+follows (standard-cell instances, taps and ties included, fill and decap
+excluded), with neither padding nor cuts:
 
 .. list-table::
    :header-rows: 1
@@ -539,11 +541,14 @@ was derived once, from the frozen netlist of run r11, and is fixed in
      - 190.674 by 121.230 um (23,115.4 um2)
      - core plus a margin of 2.16 um on each side
 
-The locked limits hold the die to at most 23,120 um2. The plan's estimate
-had been about 5,000 um2 of cells and a core of about 164 by 102.5 um; the
-full RTL has about 11,500 flops, well above that estimate. The checks of
-macro spacing and pin pitch below were made at that smaller outline, so
-they hold at the fixed one as well.
+The locked limits hold the die to at most 23,120 um2. The architecture
+plan estimated about 5,000 um2 of standard cells and a core of about 164
+by 102.5 um. The full RTL has about 11,500 flops, well above the plan's
+estimate, so the outline above was sized from the r11 netlist instead. In
+run r14 the standard cells, taps included, took 7,776 um2 at placement and
+8,445 um2 after routing. Its instance counts by stage are given in Units
+and pipeline above. The checks of macro spacing and pin pitch below were
+made at the plan's smaller outline, so they hold at the fixed one as well.
 
 Signals route on M2 to M7, and M1 carries the cell pins and the follow-pin rails.
 
@@ -679,8 +684,10 @@ macros have only a typical view:
      - 4.3 mA
      - 12.8 W/mm2
 
-The standard-cell power comes from the workload run's activity on the final
-netlist, which has not been run yet.
+Sign-off adds these figures to the macros' own Liberty power, so its power
+and IR figures count the macros twice. The standard-cell power comes from
+the workload run's activity on the final netlist. The figures of run r14
+are given in "Masan-RPE integration notes", Power and IR drop.
 
 We size the grid against 21 mV, which is 3% of the 0.7 V supply of the
 typical corner at which static drop is judged. The estimate takes each
@@ -725,8 +732,9 @@ five M6 straps of each net, and in the worst position each strap sends half
 of its 0.86 mA through 5.4 um of M6 to an M7 pin on either side (3.1 mV) and
 through the M6 to M7 via there (1.8 mV). Each M5 to M6 via over the macro
 carries about 0.29 mA (3.4 mV). That is about 8 mV, which leaves 13 mV for
-cells around the macro, or about 9 W/mm2. The sign-off IR check gives the
-real figure once the workload run has given the cell power.
+cells around the macro, or about 9 W/mm2. The drop that sign-off measured
+on the routed block of r14 is given in the same section of the integration
+notes.
 
 Timing budgets at SS
 --------------------
@@ -871,7 +879,7 @@ cell share its footprint and pin shapes, so no wire is routed again. We aim to l
 every offset within 10 ps of plan, inside the 15 ps of the target.
 
 Hold is repaired at SS and FF together, and hold buffers must stay under 8%
-of standard-cell area, about 400 um2 at the estimate above.
+of standard-cell area.
 
 RTL freeze
 ----------
@@ -951,7 +959,7 @@ Targets
      - 52%, within a point
      - floorplan check
    * - size
-     - as measured by stage (Units and pipeline), about 49,400 placed
+     - as measured by stage (Units and pipeline)
      - count recorded in ``runs/``
 
 Verification plan

@@ -38,8 +38,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# The outline is fixed from the frozen netlist (specification, Area and
-# outline), on the 0.054 um site and 0.27 um row grid.
+# The outline is sized from the frozen netlist and sits on the 0.054 um site
+# and 0.27 um row grid.
 export DIE_AREA = 0 0 190.674 121.230
 export CORE_AREA = 2.160 2.160 188.514 119.070
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -72,12 +72,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export MASAN_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export MASAN_OFFSETS = $(PROJECT_DIR)/flow/offsets.csv
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The builder's obstruction handling moved every level buffer of the mclk
-# register tree west of x = 93 um, with 120 um leaf wires to the east (r10).
-# Without it the last level spans the die. With a BUFx12 root as well, the
-# mclk register arrivals of a bare trial tree on r10's placement spread over
-# 53 ps (308 to 361 ps) against 97 ps (310 to 407 ps) with the stock
-# arguments; a buffer every 40 or 60 um on the trunks made them worse.
+# Obstruction handling is off because it pulls every level buffer of the mclk
+# register tree into the west half of the die and reaches the eastern
+# registers over leaf wires of about 120 um. A BUFx12 root gives the
+# narrowest spread of mclk register arrivals, and fixed buffer spacing on the
+# trunks widens it, so none is set.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1

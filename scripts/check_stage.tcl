@@ -1,5 +1,4 @@
-# Facts about one stage's database under one mode's constraints, printed in
-# sections for check_stage.py to judge.
+# LIBRARIES AND DATABASE
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }

@@ -1,7 +1,6 @@
-# SCAN CHAINS FROM THE DATABASE
-# Each chain is traced from scan_in through buffers, inverters and SDFH
-# flops to scan_out. The chain table and a netlist of the same database go
-# to SCAN_OUT for scan_flush_tb.sv.
+# DATABASE
+# The netlist for scan_flush_tb.sv is written from this same database, so
+# that the simulated chains are the ones traced here.
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 set out $::env(SCAN_OUT)

@@ -110,7 +110,7 @@ check-views: | $(VIEWS_SEQ)
 	$(VIEWS_CHECK) $(VIEWS_OUT) $(VIEWS_WORK)/check
 
 # SEEN TO FAIL
-# The SDC in tests/cases still sources the sign-off helper, and an FF view
+# The SDC in tests/cases sources the sign-off procedures, and an FF view
 # written with SS loaded as well keeps the slow clock-to-output, so the check
 # must fail on each.
 VIEWS_TEST = $(VIEWS_WORK)/test

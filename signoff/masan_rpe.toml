@@ -1,8 +1,8 @@
 include = "signoff/masan_rpe.limits.toml"
 design = "design.json"
 
-# The flow variant whose final views are judged: base from make final, or a
-# variant that reran stages on the same synthesis (-D variant=NAME)
+# Flow variant to judge. base comes from make final, and another variant
+# reruns stages on the same synthesis (-D variant=NAME).
 [vars]
 variant = "base"
 

@@ -10,9 +10,10 @@ read_db $::env(VIEWS_DB)
 foreach corner $corners { read_spef -corner $corner $::env(VIEWS_SPEF_$corner) }
 
 # SIGN-OFF CONSTRAINTS
-# The helper propagates the clocks only when it knows the tree is built. With
-# all three corners loaded, each budget refers to the register nearest the
-# mean arrival at every corner, so that one file serves SS, TT and FF.
+# The sign-off procedures propagate the clocks only once told that the tree
+# is built. With all three corners loaded, each budget refers to the register
+# nearest the mean arrival at every corner, so that one file serves SS, TT
+# and FF.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_CONSTRAINTS)
 
