@@ -650,6 +650,73 @@ must reach both the west tap registers and the east force registers (Clock
 trees below). The flops that take an input or drive an
 output are placed at their edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix after tape-out go into the metal layers alone.
+They are placed in groups after the power grid, fixed before global
+placement, and named ``spare_*`` so that scripts and sign-off can find
+them. Each group has the cells below. A fix usually needs a gate in a
+cone, a term in a select or a flop for a delayed copy, and the mix follows
+that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``
+     - 3
+     - polarity of a term or an enable
+   * - ``NAND2x1``
+     - 3
+     - a gate in a cone, or two with an inverter for a 2:1 select
+   * - ``NOR2x1``
+     - 2
+     - a gate in a cone, or a term cleared by a condition
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term added to a select or an enable
+   * - ``BUFx2``
+     - 2
+     - the drive that repair uses most, for a long new net
+   * - ``SDFHx1``
+     - 5
+     - one for each of ``mclk``, ``cclk``, ``nclk`` and ``rclk``, and a
+       second of the band's clock
+   * - ``TIELOx1``
+     - 2
+     - one holds the gates' inputs, the other the flops' inputs
+
+Gates are LVT, like the synthesized logic. The flops are the scan flop
+that the flow uses everywhere, and the tie cells are RVT. Every input is
+tied low, the flops' ``CLK``, ``SE``, ``SI`` and ``D`` included, so a
+spare flop is held with its clock inactive. Outputs are left open. The
+gates, the ties and the tie nets are ``dont_touch``, which keeps them out
+of buffering and repair. A spare flop is left touchable, because a
+``dont_touch`` flop stops the tree builder. With its clock pin on a tie it
+is not a sink of any tree, and the scan stitch passes over it.
+
+The groups stand on a grid of 8 columns by 5 rows over the core, at a
+pitch of 23.3 by 23.4 um. The four grid points that fall in the bank row
+are dropped, and one group is placed at the centre of each bank pair
+channel instead, which leaves 38 groups. A grid point whose group would
+touch a macro halo, a channel or the blockage between the pairs moves
+outward in 1 um steps until it is clear. The band's clock is ``nclk`` in
+the two southern rows, ``mclk`` in the middle row and in the channels, and
+``cclk`` in the two northern rows. A group is 6 um wide and three rows
+high.
+
+The reach follows from the grid. A point of the core lies at most half a
+diagonal (16.5 um) from a grid point, a group moves at most 3 um, and a
+flop lies within a few tenths of a micron of the group's rectangle. We state
+the reach as 20 um, measured centre to centre from any register to the
+nearest spare flop of its clock. ``make spares`` checks it on the routed
+database, with the groups' content, placement, ties and open outputs, and
+``make test-spares`` shows it failing on a missing group and on a spare
+input moved onto a register output.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

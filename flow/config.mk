@@ -48,6 +48,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

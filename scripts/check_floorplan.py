@@ -78,11 +78,16 @@ def check_settings(path):
 def check_floorplan(block):
     core = block.getCoreArea()
     used = 0.0
+    spares = 0.0
     for inst in block.getInsts():
         used += area(block, inst.getBBox())
+        if inst.getName().startswith("spare_"):
+            spares += area(block, inst.getBBox())
     utilization = 100.0 * used / area(block, core)
+    without = 100.0 * (used - spares) / area(block, core)
     report("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"{utilization:.2f}% at the floorplan, plan {TARGET_UTILIZATION:.0f}%")
+           f"{utilization:.2f}% at the floorplan with spare cells, {without:.2f}% without, "
+           f"plan {TARGET_UTILIZATION:.0f}%")
 
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     report("macros/count", len(macros) == 8, f"{len(macros)} macros, plan 8")
@@ -264,7 +269,7 @@ def driver_behind_buffers(net):
 
 def check_chains(block):
     scan_flops = {inst.getName() for inst in block.getInsts()
-                  if inst.getMaster().getName().startswith("SDFH")}
+                  if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")}
     stitched = set()
     lengths = []
     for chain, wanted_clock in enumerate(CHAIN_CLOCKS):

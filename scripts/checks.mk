@@ -9,10 +9,12 @@ RESET_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 
 
 .PHONY: offset-schedule
-.PHONY: checks scan-flush reset-unknowns metrics-place design-metrics \
-  test-checks test-scan-flush test-reset-unknowns test-design-metrics
+.PHONY: checks scan-flush reset-unknowns metrics-place design-metrics spares \
+  test-checks test-scan-flush test-reset-unknowns test-design-metrics test-spares
 
-checks: scan-flush reset-unknowns design-metrics
+CHECK_PYTHON = openroad -python -no_splash -exit
+
+checks: scan-flush reset-unknowns design-metrics spares
 
 # Icarus copies of the kit's cell models, one for each threshold voltage
 $(CELL_MODELS)/cells_R.v: scripts/cell_models.sh
@@ -30,6 +32,11 @@ reset-unknowns: $(CELL_MODELS)/cells_R.v
 	$(SIMULATE) -o $(CHECKS)/reset/sim -s masan_reset_unknowns_tb scripts/reset_unknowns_tb.sv \
 	  $(RESET_NETLIST) $(CELL_MODELS)/cells_*.v rtl/macros/*.sv
 	vvp -n $(CHECKS)/reset/sim
+
+# Spare groups present, fixed, tied and open, with a spare flop of each
+# register's clock within reach
+spares:
+	$(CHECK_PYTHON) scripts/check_spares.py $(CHECK_ODB)
 
 # Utilization, cell count, hold-buffer area and SLVT share on the placed database
 metrics-place:
@@ -55,7 +62,18 @@ offset-schedule:
 	  cat $(CHECKS)/schedule_SS.csv $(CHECKS)/schedule_FF.csv; } > $(OFFSET_SCHEDULE)
 
 # SEEN TO FAIL
-test-checks: test-scan-flush test-reset-unknowns test-design-metrics
+test-checks: test-scan-flush test-reset-unknowns test-design-metrics test-spares
+
+# One spare group removed, then one spare input moved onto a register output
+test-spares:
+	mkdir -p $(CHECKS)/spares
+	for fault in missing wired; do \
+	  $(CHECK_PYTHON) tests/cases/spare_faults.py $(CHECK_ODB) $(CHECKS)/spares/$$fault.odb $$fault || exit 1; \
+	  $(CHECK_PYTHON) scripts/check_spares.py $(CHECKS)/spares/$$fault.odb > $(CHECKS)/spares/$$fault.txt; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep -q "^FAIL groups/spare_g33/present" $(CHECKS)/spares/missing.txt
+	grep -q "^FAIL wiring/spare_g00: spare_g00_inv_0/A is not on its group's tie" $(CHECKS)/spares/wired.txt
 
 # The last flop of chain 0 gets its scan input tied low, so chain 0 must fail.
 test-scan-flush: $(CELL_MODELS)/cells_R.v

@@ -58,6 +58,8 @@ set cell_area 0.0
 set macro_area 0.0
 set hold_area 0.0
 set instances 0
+set spares 0
+set spare_area 0.0
 set slvt 0
 set holds 0
 foreach inst [$block getInsts] {
@@ -68,6 +70,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
     continue
   }
   incr instances
@@ -86,16 +93,16 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 # Utilization counts cells, taps and macros against the core, as the core
 # was sized. Later stages add the tree and repair cells, so only a placed
 # database is held to it.
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set text [format "%.2f%% (%.0f um2 of cells and %.0f um2 of macros in %.0f um2), target 52%% within a point at placement" \
-  $utilization $cell_area $macro_area $core_area]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+set text [format "%.2f%% (%.0f um2 of cells, %.0f um2 of spare cells and %.0f um2 of macros in %.0f um2), target 52%% within a point at placement" \
+  $utilization $cell_area $spare_area $macro_area $core_area]
 if {$stage eq "place"} {
   judge utilization [expr {abs($utilization - 52.0) <= 1.0}] $text
 } else {
   puts "INFO utilization: $text"
 }
 
-puts [format "INFO instances: %d standard cells, plan about 48,000 (not judged)" $instances]
+puts [format "INFO instances: %d standard cells and %d spare cells without fill and decap (not judged)" $instances $spares]
 
 set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
 judge hold_buffers [expr {$share < 8.0}] [format "%.2f%% of standard-cell area (%d cells, %.1f um2), limit under 8%%" \

@@ -91,7 +91,7 @@ close $table
 # COVERAGE
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -3,11 +3,10 @@
 # placement, since legalizing the tree's buffers moved nclk arrivals by up to
 # 30 ps. Uses late_arrival and place_beside from post_cts.tcl.
 #
-# A register on a short branch near a clock's root can arrive far ahead of
-# the rest of its domain: in r11's first tree one nclk synchronizer flop came
-# at 227 ps while the domain ran from 259 to 317 ps. The skew target (80 ps
-# away from scheduled endpoints) counts from the earliest register, so such
-# registers are delayed here. Per domain, every register more than
+# A register on a short branch near a clock's root can arrive some 30 ps
+# ahead of the rest of its domain. The skew target (80 ps away from
+# scheduled endpoints) counts from the earliest register, so such registers
+# are delayed here. Per domain, every register more than
 # trim_window ps ahead of the latest gets a delay buffer in front of
 # its clock pin, shared by the early registers of one clock net, and again
 # in later rounds while it stays early. Late registers are not touched.
@@ -15,7 +14,7 @@ set trim_window 75.0
 set trim_rounds 4
 set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set trim_master_large [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set trim_large_group 8                 ;# registers; a BUFx2 on 16 gave 57.8 ps of clock slew at TT (r12)
+set trim_large_group 8                 ;# registers; a BUFx2 on 16 is near the clock slew limit at TT
 set block [ord::get_db_block]
 set trim_count 0
 estimate_parasitics -placement

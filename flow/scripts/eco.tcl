@@ -117,10 +117,10 @@ proc mean_register_arrival {clock} {
 }
 
 # Only the threshold voltage is swapped. The flavours share one footprint
-# and pin shapes, so no wire needs routing again. Size swaps made the router
-# pass over the whole die and stop on DRT-1231 (run r13). Each cell of a
-# pin's chain tries every flavour in turn, the others held, since the timer
-# takes seconds for each swap.
+# and pin shapes, so no wire needs routing again, whereas a size swap sends
+# the router over the whole die, where it can stop on DRT-1231. Each cell of
+# a pin's chain tries every flavour in turn, the others held, since the
+# timer takes seconds for each swap.
 proc flavours {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return [lmap flavour {L R SL} {string cat $base _ASAP7_75t_ $flavour}]
@@ -205,8 +205,8 @@ set repair_design [expr {[sta::max_slew_violation_count] + [sta::max_capacitance
 set repair_setup [expr {[worst_slack -max] < $eco_setup_margin}]
 
 # Incremental global route marks every net of a swapped cell for routing
-# again and drops its wires (19 nets in r13), so it starts only here, after
-# the threshold-voltage swaps, and only when a repair will run.
+# again and drops its wires, so it starts only here, after the
+# threshold-voltage swaps, and only when a repair will run.
 set incremental [expr {$repair_hold || $repair_design || $repair_setup}]
 if {$incremental} {
   global_route -start_incremental
@@ -355,9 +355,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# design_is_routed failed on r13 although this stage had removed no wire,
-# so nets of two pins or more without a wire are counted instead, against
-# the count before the stage.
+# design_is_routed can fail on a database whose wires this stage left
+# alone, so nets of two pins or more without a wire are counted instead,
+# against the count before the stage.
 set unrouted [unrouted_nets]
 note "Nets without a wire: $unrouted_before before, $unrouted after"
 if {$unrouted > $unrouted_before} {

@@ -8,6 +8,7 @@ foreach region [$block getRegions] {
   foreach inst [$block getInsts] {
     set inst_box [$inst getBBox]
     if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]
+        || [string match spare_* [$inst getName]]
         || [$inst_box xMin] < [$box xMin] || [$inst_box xMax] > [$box xMax]
         || [$inst_box yMin] < [$box yMin] || [$inst_box yMax] > [$box yMax]} {
       continue

@@ -37,9 +37,9 @@ set_io_pin_constraint -region [span right $die_height 0.36 0.64] -pin_names [por
 set_io_pin_constraint -region [span right $die_height 0.02 0.30] -pin_names [ports_like {noc_force_* noc_match noc_stall}]
 
 # SOUTH
-# mclk enters at the middle of the edge, under the centroid of its registers.
-# From 0.2 of the edge its tree reached the east registers 28 ps later (a
-# bare tree on r11's placement, latest register 353.8 against 325.5 ps).
+# mclk enters at the middle of the edge, under the centroid of its registers,
+# since its tree must reach the west tap registers and the east force
+# registers alike.
 set_io_pin_constraint -region [span bottom $die_width 0.25 0.47] -pin_names [ports_like {axi_aw* axi_w* axi_b*}]
 set_io_pin_constraint -group -order -region [span bottom $die_width 0.49 0.51] -pin_names {mclk mrst_n}
 set_io_pin_constraint -region [span bottom $die_width 0.53 0.75] -pin_names [ports_like {axi_ar* axi_r*}]

@@ -233,6 +233,52 @@ for {set round 0} {$round < 5} {incr round} {
   set pins $updated
 }
 
+# FINE TRIM
+# A pin left more than 5 ps early gets one more delay cell, of the size and
+# threshold voltage that brings it nearest its target, if that is nearer.
+# The steps are 16 to 29 ps, finer than a tree level, and the routed tree
+# tends to leave pins that hang high in it earlier still.
+set trim_cells {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set updated {}
+foreach pin $pins {
+  dict with pin {
+    set error [expr {$placed - $target}]
+    if {$error < -5.0} {
+      set input [expr {[llength $delays] > 0 ? [[lindex $delays end] findITerm A] : [$buffer findITerm A]}]
+      set feed [$input getNet]
+      set delay [odb::dbInst_create $block $delay_buffer "macro_clock_delay_${index}_[llength $delays]"]
+      set delay_net [odb::dbNet_create $block "macro_clock_${index}_delay_[llength $delays]"]
+      $input disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $delay_net
+      $input connect $delay_net
+      place_beside $delay $x [expr {$y + ([llength $delays] + 1) * 270}]
+      set best [list [expr {abs($error)}] "" $placed]
+      foreach master_name $trim_cells {
+        $delay swapMaster [[ord::get_db] findMaster $master_name]
+        estimate_parasitics -placement
+        set arrival [late_arrival $name]
+        if {abs($arrival - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($arrival - $target)}] $master_name $arrival]
+        }
+      }
+      if {[lindex $best 1] eq ""} {
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+      } else {
+        $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        lappend delays $delay
+        set placed [lindex $best 2]
+      }
+    }
+  }
+  lappend updated $pin
+}
+set pins $updated
+estimate_parasitics -placement
+
 set schedule [open $::env(REPORTS_DIR)/macro_clock_offsets.txt w]
 puts $schedule "pin clock planned_ps placed_ps delay_buffers"
 foreach pin $pins {

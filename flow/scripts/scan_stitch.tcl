@@ -61,7 +61,7 @@ proc tie_behind_port {bterm} {
 # REGISTERS BY CLOCK
 array set flops_of {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_root [[$inst findITerm CLK] getNet]]
