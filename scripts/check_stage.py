@@ -32,16 +32,30 @@ def sections(text):
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
 # shift the gated registers and the paths they start read as unconstrained.
 # Only the flow's own mode is held to its unconstrained endpoints.
+# Spare flops hold their clock pins on a tie, so they are listed as
+# unclocked. Their pins are noted and left out, and a warning stands only
+# for the pins that remain.
 def setup_warnings(lines, flow_mode):
-    problems = []
-    skipping = False
+    blocks = []
     for line in lines:
         if not line.strip():
             continue
-        if line.startswith("Warning:"):
-            skipping = not flow_mode and "unconstrained endpoints" in line
-        if not skipping:
-            problems.append(f"check_setup: {line.strip()}")
+        if line.startswith("Warning:") or not blocks:
+            blocks.append([line.strip(), []])
+        else:
+            blocks[-1][1].append(line.strip())
+    problems = []
+    for warning, pins in blocks:
+        if not flow_mode and "unconstrained endpoints" in warning:
+            continue
+        spares = [pin for pin in pins if pin.startswith("spare_")]
+        others = [pin for pin in pins if not pin.startswith("spare_")]
+        if spares:
+            print(f"NOTE {len(spares)} spare cell pins left out of: {warning}")
+        if spares and not others and "unclocked" in warning:
+            continue
+        problems.append(f"check_setup: {warning}")
+        problems += [f"check_setup: {pin}" for pin in others]
     return problems
 
 
