@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: ci ci-bench ci-flow bench test-model model signoff clean
 
 # CI: the bench gate and model tests beside the flow through global
-# placement with its checks, each a sequence of its own
+# placement with its checks (the spare cells' among them), each a sequence of its own
 CI_FLOW_CORES = 8
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-bench ci-flow
@@ -20,7 +20,8 @@ ci-bench:
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 NUM_CORES=$(CI_FLOW_CORES) PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
-	  global-place test-check-floorplan test-check-stage metrics-place
+	  CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  global-place test-check-floorplan test-check-stage metrics-place spares test-spares
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
