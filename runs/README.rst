@@ -225,7 +225,7 @@ SRAM macros rests on their typical-only views and is an estimate.
    * - r14, release
      - df34d76 (commit c75e75a)
      - 12 (r14's build)
-     - ``signoff run --release`` on r14's build: SIGNOFF PASS, 29 checks with the record; tagged ``v1.0``
+     - ``signoff run --release`` on r14's build: SIGNOFF PASS, 29 checks with the record; release 1.0, named by its commit (a clone of the branch carries no tag, so none is claimed)
      - as r14
      - as r14
      - as r14

@@ -166,9 +166,11 @@ for {set round 0} {$round < 5} {incr round} {
         set last [lindex $delays end]
         set feed [[$last findITerm A] getNet]
         set input [expr {[llength $delays] > 1 ? [[lindex $delays end-1] findITerm A] : [$buffer findITerm A]}]
+        set dropped_net [[$last findITerm Y] getNet]
         $input disconnect
         $input connect $feed
         odb::dbInst_destroy $last
+        odb::dbNet_destroy $dropped_net
         set delays [lrange $delays 0 end-1]
         incr changed
       } elseif {$state eq "late"} {
@@ -246,8 +248,8 @@ foreach pin $pins {
     if {$error < -5.0} {
       set input [expr {[llength $delays] > 0 ? [[lindex $delays end] findITerm A] : [$buffer findITerm A]}]
       set feed [$input getNet]
-      set delay [odb::dbInst_create $block $delay_buffer "macro_clock_delay_${index}_[llength $delays]"]
-      set delay_net [odb::dbNet_create $block "macro_clock_${index}_delay_[llength $delays]"]
+      set delay [odb::dbInst_create $block $delay_buffer "macro_clock_delay_${index}_trim"]
+      set delay_net [odb::dbNet_create $block "macro_clock_${index}_trim"]
       $input disconnect
       [$delay findITerm A] connect $feed
       [$delay findITerm Y] connect $delay_net
