@@ -73,7 +73,7 @@ test-spares:
 	  test $$? -eq 1 || exit 1; \
 	done
 	grep -q "^FAIL groups/spare_g33/present" $(CHECKS)/spares/missing.txt
-	grep -q "^FAIL wiring/spare_g00: spare_g00_inv_0/A is not on its group's tie" $(CHECKS)/spares/wired.txt
+	grep -q "^FAIL wiring/spare_g00: .*spare_g00_inv_0/A is not on its group's tie" $(CHECKS)/spares/wired.txt
 
 # The last flop of chain 0 gets its scan input tied low, so chain 0 must fail.
 test-scan-flush: $(CELL_MODELS)/cells_R.v

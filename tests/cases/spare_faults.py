@@ -9,10 +9,15 @@ block = database.getChip().getBlock()
 
 # One group taken out whole
 if sys.argv[3] == "missing":
-    for inst in list(block.getInsts()):
-        if inst.getName().startswith("spare_g33_"):
-            inst.setDoNotTouch(False)
-            odb.dbInst_destroy(inst)
+    group = [inst for inst in block.getInsts() if inst.getName().startswith("spare_g33_")]
+    # dont_touch on an instance or on a net it is on stops its removal
+    for inst in group:
+        inst.setDoNotTouch(False)
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None:
+                iterm.getNet().setDoNotTouch(False)
+    for inst in group:
+        odb.dbInst_destroy(inst)
 
 # A spare inverter's input moved from its tie to a register output
 elif sys.argv[3] == "wired":
