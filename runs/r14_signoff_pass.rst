@@ -116,7 +116,9 @@ build again, with the release bars and the record compared::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS masan_rpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Version 1.0 is the annotated tag ``v1.0`` on c75e75a. ``make views`` built
+Version 1.0 is commit c75e75a. An annotated tag ``v1.0`` was made on it in
+the build's checkout, but a clone of the branch does not carry it, so the
+release is named by its commit only. ``make views`` built
 the hand-off package from this build in 21 minutes.
 
 Not checked
