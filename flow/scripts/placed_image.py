@@ -1,7 +1,9 @@
 # PLACED LAYOUT PICTURE
 # openroad -python -exit flow/scripts/placed_image.py PLACED.odb OUT.png
 # Registers are coloured by clock (mclk blue, cclk red, nclk green, rclk
-# orange), other cells grey, macros dark, region outlines black.
+# orange), other cells grey, macros dark, region outlines black. Spare cells
+# are magenta, each group framed in magenta one pixel wider than its cells.
+import re
 import struct
 import sys
 import zlib
@@ -13,6 +15,8 @@ COLOURS = {"mclk": (40, 90, 200), "cclk": (200, 50, 50), "nclk": (40, 150, 60), 
 LOGIC = (190, 190, 190)
 MACRO = (60, 60, 70)
 OUTLINE = (0, 0, 0)
+SPARE = (220, 0, 200)
+SPARE_GROUP = re.compile(r"^(spare_.+?)_(inv|nand2|nor2|aoi21|oai21|buf|flop|tie)_")
 
 
 def clock_root(net):
@@ -67,11 +71,18 @@ def fill(box, colour, outline_only=False):
             pixels[offset:offset + 3] = bytes(colour)
 
 
+groups = {}
 for inst in block.getInsts():
     box = inst.getBBox()
     corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
     master = inst.getMaster()
-    if master.isBlock():
+    match = SPARE_GROUP.match(inst.getName())
+    if match:
+        fill(corners, SPARE)
+        group = groups.setdefault(match.group(1), list(corners))
+        groups[match.group(1)] = [min(group[0], corners[0]), min(group[1], corners[1]),
+                                  max(group[2], corners[2]), max(group[3], corners[3])]
+    elif master.isBlock():
         fill(corners, MACRO)
     elif master.isSequential() and inst.findITerm("CLK") is not None:
         fill(corners, COLOURS.get(clock_root(inst.findITerm("CLK").getNet()), LOGIC))
@@ -81,6 +92,9 @@ for inst in block.getInsts():
 for region in block.getRegions():
     for box in region.getBoundaries():
         fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), OUTLINE, outline_only=True)
+pixel = int(1 / scale) + 1
+for box in groups.values():
+    fill((box[0] - pixel, box[1] - pixel, box[2] + pixel, box[3] + pixel), SPARE, outline_only=True)
 core = block.getCoreArea()
 fill((core.xMin(), core.yMin(), core.xMax(), core.yMax()), OUTLINE, outline_only=True)
 
