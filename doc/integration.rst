@@ -318,6 +318,14 @@ of the supply, from the M7 pins down. Because the block is a single level,
 the 3% is all this level's, and the drop of the SoC grid up to the M7
 pins comes on top of it in the SoC's budget.
 
+The block carries 38 groups of spare cells (inverters, NAND2, NOR2, AOI21,
+OAI21, BUFx2 and scan flops of each clock) for a later logic fix in the
+metal layers alone. Their inputs are tied low through their own tie cells
+and their outputs are open, so they add no function, no port and no load
+on any clock. They are named ``spare_*`` in the netlists and the layout,
+and the netlist for the SoC carries them as unconnected instances. The
+specification's section on spare cells gives their content and reach.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

@@ -698,6 +698,14 @@ of buffering and repair. A spare flop is left touchable, because a
 ``dont_touch`` flop stops the tree builder. With its clock pin on a tie it
 is not a sink of any tree, and the scan stitch passes over it.
 
+The 38 groups hold 646 spare cells (456 gates and 190 flops) and 76 tie
+cells, 108.6 um2 in all. At run r15's floorplan the spare cells are 1.40%
+of its 46,161 standard cells (spares and ties counted in; fill, decap and
+taps left out; ``scripts/check_spares.py``), and they raise the
+utilization from 51.96% without spares to 52.46% with them, on the same
+outline. Every instance count in this document and in our scripts gives
+the spares apart.
+
 The groups stand on a grid of 8 columns by 5 rows over the core, at a
 pitch of 23.3 by 23.4 um. The four grid points that fall in the bank row
 are dropped, and one group is placed at the centre of each bank pair

@@ -19,14 +19,21 @@ foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
+# Slew and capacitance are read as the worst slack over the limit, as a
+# fraction of it. The violation counts of this OpenSTA gave 0 on a routed
+# pin 0.11 fF over its fast-corner limit that report_check_types -verbose
+# showed as violated, so they are not used.
+proc electrical_margin {} {
+  return [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
+}
 proc worst_slacks {label} {
   set text $label
   foreach scene [sta::scenes] {
     append text [format " %s setup %.1f hold %.1f" $scene \
       [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
-  append text [format ", %d slew, %d capacitance" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  append text [format ", slew %.1f%% and capacitance %.1f%% inside their limits" \
+    [expr {100.0 * [sta::max_slew_check_slack_limit]}] [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]]
   note $text
 }
 worst_slacks "Before:"
@@ -194,14 +201,16 @@ note "Offset cells swapped: $offset_swaps"
 
 # TIMING AND ELECTRICAL REPAIR
 # Hold first at both corners together, then slew and capacitance, then setup,
-# each only where something is left to fix. The margins are small, because
-# these are routed parasitics. A repair that stops (RSZ-0074 on a net whose
+# each only where something is left to fix, or for slew and capacitance
+# where a pin lies less than 5% inside its limit at either corner. The
+# margins are small, because these are routed parasitics. A repair that stops (RSZ-0074 on a net whose
 # loaded global route misses pins) leaves its item to sign-off, and the
 # report says so.
 set eco_hold_margin 5
 set eco_setup_margin 0
 set repair_hold [expr {[worst_slack -min] < $eco_hold_margin}]
-set repair_design [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set eco_electrical_margin 5
+set repair_design [expr {[electrical_margin] < $eco_electrical_margin / 100.0}]
 set repair_setup [expr {[worst_slack -max] < $eco_setup_margin}]
 
 # Incremental global route marks every net of a swapped cell for routing
@@ -220,7 +229,8 @@ if {$repair_hold} {
   eco_repair "Hold repair" [list repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap]
 }
 if {$repair_design} {
-  eco_repair "Slew and capacitance repair" [list repair_design -slew_margin 5 -cap_margin 5]
+  eco_repair "Slew and capacitance repair" [list repair_design -slew_margin $eco_electrical_margin \
+    -cap_margin $eco_electrical_margin]
 }
 if {$repair_setup} {
   eco_repair "Setup repair" [list repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap]
