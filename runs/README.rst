@@ -233,3 +233,14 @@ SRAM macros rests on their typical-only views and is an estimate.
      - as r14
      - as r14
      - as r14
+   * - r15
+     - df34d76 (flow 59b1806)
+     - 12
+     - ``make signoff`` from a clean checkout with spare cells: SIGNOFF FAIL, 27 checks pass, ``electrical`` fails on one pin 0.11 fF over its FF capacitance limit that the ECO stage's counts missed; own checks pass
+     - 45,119 synthesis, 49,323 placed, 55,395 routed, each with 722 spare and tie cells apart
+     - +9.0 / +50.7 / +288.3 / +758.8 placed; -1.3 worst at global route; +26.6 worst routed (sign-off)
+     - 0 / 0 placed
+     - +13.9 worst (sign-off)
+     - 0
+     - 0 after detailed route; DRC, routing and LVS pass
+     - 8,493 routed and 109 of spares (56.66% with macros)
