@@ -40,7 +40,7 @@ must be clocked by the same ``mclk``, at the same phase at the block's
 boundary, because the AXI4 port budgets below assume one clock on both ends.
 
 Each clock has its own tree from its pin. The SoC tree can balance to the
-block's insertion below, measured on the routed database of run r14 with
+block's insertion below, measured on the routed database of run r16 (release 1.1) with
 its extracted parasitics. Insertion is the latest register clock pin,
 skew is the spread over the registers away from scheduled endpoints, and
 the mean is the mean arrival at those registers, which the port budgets
@@ -57,33 +57,33 @@ count from. Figures through the SRAMs rest on their typical-only views.
      - skew SS
      - skew FF
    * - ``mclk``
-     - 307.0 ps
-     - 184.0 ps
-     - 277.5 ps
-     - 161.9 ps
-     - 56.3 ps
-     - 44.3 ps
+     - 312.4 ps
+     - 189.7 ps
+     - 285.3 ps
+     - 165.2 ps
+     - 55.3 ps
+     - 44.7 ps
    * - ``cclk``
-     - 259.3 ps
-     - 151.5 ps
-     - 243.2 ps
-     - 139.8 ps
-     - 34.1 ps
-     - 23.4 ps
+     - 260.6 ps
+     - 151.3 ps
+     - 245.9 ps
+     - 142.1 ps
+     - 26.7 ps
+     - 19.5 ps
    * - ``nclk``
-     - 268.7 ps
-     - 153.2 ps
-     - 251.2 ps
-     - 143.4 ps
-     - 65.7 ps
-     - 37.2 ps
+     - 285.1 ps
+     - 158.9 ps
+     - 256.2 ps
+     - 146.3 ps
+     - 53.9 ps
+     - 23.6 ps
    * - ``rclk``
      - not measured
      - not measured
-     - 81.5 ps
-     - 46.8 ps
-     - 2.7 ps
-     - 2.6 ps
+     - 82.9 ps
+     - 47.3 ps
+     - 3.0 ps
+     - 3.0 ps
 
 The block waits on two things while a domain is stalled, so both must run on
 free-running clocks, ahead of the stall gate:
@@ -318,28 +318,29 @@ of the supply, from the M7 pins down. Because the block is a single level,
 the 3% is all this level's, and the drop of the SoC grid up to the M7
 pins comes on top of it in the SoC's budget.
 
-The block carries 38 groups of spare cells (inverters, NAND2, NOR2, AOI21,
-OAI21, BUFx2 and scan flops of each clock) for a later logic fix in the
-metal layers alone. Their inputs are tied low through their own tie cells
-and their outputs are open, so they add no function, no port and no load
-on any clock. They are named ``spare_*`` in the netlists and the layout,
-and the netlist for the SoC carries them as unconnected instances. The
-specification's section on spare cells gives their content and reach.
+From release 1.1, the block carries 38 groups of spare cells (inverters,
+NAND2, NOR2, AOI21, OAI21, BUFx2 and scan flops of each clock) for a later
+logic fix in the metal layers alone. Release 1.0 has none. Their inputs are
+tied low through their own tie cells and their outputs are open, so they
+add no function, no port and no load on any clock. They are named
+``spare_*`` and stand with their tie cells in the netlists and the layout
+(seen in the routed netlist of run r15). The specification's section on
+spare cells gives their content and reach.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off of run r14 ran the workload on the final netlist and gave 76.86 mW
+Sign-off of run r16 ran the workload on the final netlist and gave 76.78 mW
 at TT. The total is made up as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - power at TT (r14)
+     - power at TT (r16)
      - basis
    * - clock network
-     - 7.16 mW
+     - 7.09 mW
      - standard cells, workload activity
    * - sequential cells
      - 6.37 mW
@@ -348,7 +349,7 @@ at TT. The total is made up as follows:
      - 1.92 mW
      - standard cells, workload activity
    * - macros, from their Liberty
-     - 33.41 mW (estimate)
+     - 33.40 mW (estimate)
      - the eight macro rows of the instance power table (four FIFO macros
        22.06 mW, four trace banks 11.34 mW)
    * - macros, added by sign-off
@@ -356,20 +357,20 @@ at TT. The total is made up as follows:
      - ``power.macro_mw`` of the sign-off configuration (4 mW a trace bank,
        3 mW a FIFO macro)
    * - total
-     - 76.86 mW (estimate)
+     - 76.78 mW (estimate)
      - the sign-off report's total
 
-Sign-off reports the two macro rows together as one group of 61.41 mW. It
+Sign-off reports the two macro rows together as one group of 61.40 mW. It
 adds the 28 mW to the macros' Liberty power rather than in place of it, so
 the macros are counted both ways and the total is a high estimate. The
-standard cells and the macros' Liberty power alone come to 48.86 mW in the
+standard cells and the macros' Liberty power alone come to 48.78 mW in the
 same table. Both macro rows rest on the macros' typical-only views. The
 workload's activity comes from a simulation without cell delays, so glitch
 power is left out of every row.
 
-Sign-off's static IR check of r14 read a worst drop of 1.51% (10.6 mV) on
-VDD and 1.60% (11.2 mV) on VSS, with each supply fed as ideal at its 18 M7
-pin shapes. The check draws the 76.86 mW total, with
+Sign-off's static IR check of r16 read a worst drop of 1.51% (10.6 mV) on
+VDD and 1.54% (10.8 mV) on VSS, with each supply fed as ideal at its 18 M7
+pin shapes. The check draws the 76.78 mW total, with
 the macros counted both ways, so the drop is a high estimate too.
 
 Offset schedule

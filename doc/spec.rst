@@ -19,8 +19,9 @@ recorded pointers on the recorded cycles and stalls its domain's clock when
 the domain runs ahead.
 
 The block is implemented flat, as one level named ``masan_rpe`` in ASAP7 at
-1.0 GHz. It has 54,674 standard-cell instances after routing in run r14
-(Units and pipeline below) and eight SRAM macros, and it is signed off in
+1.0 GHz. It has 55,397 standard-cell instances and 722 spare and tie
+cells after routing in run r16 (Units and pipeline below) and eight SRAM
+macros, and it is signed off in
 two modes at the SS and FF corners. What is seen at the ports and registers
 is given in the note "Masan-RPE interface", which rules where the two
 documents differ.
@@ -111,30 +112,31 @@ word and its precomputed flags, about 60 flops, in each of the three
 schedulers, so the depth moves the instance count more than any other
 choice. We chose 4, the smallest depth allowed. The architecture plan
 estimated about 48,000 placed instances, with 5% growth from placement to
-routing. That was the plan's estimate. Run r14 measured the design as
-follows (standard-cell instances, taps and ties included, fill and decap
-excluded), with neither padding nor cuts:
+routing. That was the plan's estimate. Runs r14 (release 1.0, no spare
+cells) and r16 (release 1.1) measured the design as follows
+(standard-cell instances, taps and ties included, fill, decap and the 722
+spare and tie cells excluded), with neither padding nor cuts:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - instances
-     - run
+     - r14
+     - r16
    * - synthesis
      - 45,127 cells
-     - r14
+     - 45,119 cells
    * - placement
      - 49,410
-     - r14
+     - 49,323
    * - after the clock tree and its repair
      - 54,429
-     - r14
+     - 54,923
    * - routed
      - 54,674
-     - r14
+     - 55,397
 
-The clock trees, hold buffers and timing repair add about 11% after
+The clock trees, hold buffers and timing repair add about 11 to 12% after
 placement, rather than the 5% assumed. The workload run reaches one word a
 cycle at depth 4 (replay 1.206 events a cycle).
 
@@ -546,7 +548,8 @@ plan estimated about 5,000 um2 of standard cells and a core of about 164
 by 102.5 um. The full RTL has about 11,500 flops, well above the plan's
 estimate, so the outline above was sized from the r11 netlist instead. In
 run r14 the standard cells, taps included, took 7,776 um2 at placement and
-8,445 um2 after routing. Its instance counts by stage are given in Units
+8,445 um2 after routing. In run r16 they took 7,766 um2 at placement and
+8,492 um2 after routing, and the spare cells 109 um2 more. Its instance counts by stage are given in Units
 and pipeline above. The checks of macro spacing and pin pitch below were
 made at the plan's smaller outline, so they hold at the fixed one as well.
 
@@ -720,7 +723,9 @@ The reach follows from the grid. A point of the core lies at most half a
 diagonal (16.5 um) from a grid point, a group moves at most 3 um, and a
 flop lies within a few tenths of a micron of the group's rectangle. We state
 the reach as 20 um, measured centre to centre from any register to the
-nearest spare flop of its clock. ``make spares`` checks it on the routed
+nearest spare flop of its clock. On the routed database of run r16 the
+farthest register lay 16.9 um from one (``mclk``), and 15.5, 15.3 and
+16.0 um for ``cclk``, ``nclk`` and ``rclk``. ``make spares`` checks it on the routed
 database, with the groups' content, placement, ties and open outputs, and
 ``make test-spares`` shows it failing on a missing group and on a spare
 input moved onto a register output.
@@ -762,7 +767,7 @@ macros have only a typical view:
 Sign-off adds these figures to the macros' own Liberty power, so its power
 and IR figures count the macros twice. The standard-cell power comes from
 the workload run's activity on the final netlist. The figures of run r14
-are given in "Masan-RPE integration notes", Power and IR drop.
+(release 1.0) are given in "Masan-RPE integration notes", Power and IR drop.
 
 We size the grid against 21 mV, which is 3% of the 0.7 V supply of the
 typical corner at which static drop is judged. The estimate takes each
@@ -808,7 +813,7 @@ of its 0.86 mA through 5.4 um of M6 to an M7 pin on either side (3.1 mV) and
 through the M6 to M7 via there (1.8 mV). Each M5 to M6 via over the macro
 carries about 0.29 mA (3.4 mV). That is about 8 mV, which leaves 13 mV for
 cells around the macro, or about 9 W/mm2. The drop that sign-off measured
-on the routed block of r14 is given in the same section of the integration
+on the routed block of r14 (release 1.0) is given in the same section of the integration
 notes.
 
 Timing budgets at SS
@@ -904,27 +909,27 @@ are measured at SS by our offset check on the routed database.
      - 4, ``mclk``
      - -80 ps
      - read to steering in one cycle, and the banks' 50 ps input hold
-     - -73.2 to -77.6 ps (r14)
+     - -73.2 to -77.6 ps (r14), -77.3 to -84.0 ps (r16)
    * - record FIFO read clock
      - 2, ``mclk``
      - -60 ps
      - read data into the merge, and input hold
-     - -65.5, -57.0 ps (r14)
+     - -65.5, -57.0 ps (r14), -55.4, -62.6 ps (r16)
    * - record FIFO write clock
      - 2, ``cclk`` and ``nclk``
      - -60 ps
      - input hold at the macro
-     - -57.9, -55.9 ps (r14)
+     - -57.9, -55.9 ps (r14), -60.2, -62.4 ps (r16)
    * - replay FIFO write clock
      - 2, ``mclk``
      - -60 ps
      - input hold at the macro
-     - -73.3, -60.7 ps (r14)
+     - -73.3, -60.7 ps (r14), -59.7, -55.0 ps (r16)
    * - replay FIFO read clock
      - 2, ``cclk`` and ``nclk``
      - -60 ps
      - read data into correction, and input hold
-     - -60.9, -63.0 ps (r14)
+     - -60.9, -63.0 ps (r14), -57.9, -54.4 ps (r16)
 
 Each offset is at most 120 ps and must be realized within 15 ps of plan in
 the routed tree at SS. Offsets shrink to a little over half at FF, where

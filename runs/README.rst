@@ -244,3 +244,14 @@ SRAM macros rests on their typical-only views and is an estimate.
      - 0
      - 0 after detailed route; DRC, routing and LVS pass
      - 8,493 routed and 109 of spares (56.66% with macros)
+   * - r16
+     - df34d76 (flow 0eba6d3, commit 6ae8430)
+     - 12
+     - ``make signoff`` from a clean checkout: repeats r15 through detailed routing; the ECO stage repairs the capacitance pin with 2 buffers and reroutes the block (931 non-default-rule spacing violations left in the router's report); whole sign-off run: SIGNOFF PASS, own checks pass
+     - 45,119 synthesis, 49,323 placed, 54,923 after the tree, 55,397 routed, each with 722 spare and tie cells apart
+     - +9.0 / +50.7 / +288.3 / +758.8 placed (r15's placement, repeated); -1.3 worst at global route; +24.8 worst routed (sign-off)
+     - 0 / 0 placed
+     - +14.5 worst (sign-off, ``func``, FF)
+     - 0
+     - 0 after detailed route; 931 in the router's report after the ECO reroute; sign-off routing, DRC and LVS pass
+     - 8,494 routed and 109 of spares (56.67% with macros)

@@ -117,7 +117,7 @@ We did not compare the two placements path by path.
 Not checked
 -----------
 
-The fix was tried on r15's routed database (``make eco`` from the routed
-stage) before the next clean build; that result is in the record of that
-build. The reason that the violation counts read 0 was not traced into
-OpenSTA.
+The fix was started on a copy of r15's routed database and stopped once
+the next clean build, r16, had reached the same stage; the record of r16
+gives the result. The reason that the violation counts read 0 was not
+traced into OpenSTA.
