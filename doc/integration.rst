@@ -531,9 +531,10 @@ cannot be parsed are failures. It reads:
 ``tests/cases`` that still sources the sign-off helper, and on an FF model
 that the target writes with SS loaded as well.
 
-We built the package from r14's build at commit c75e75a, with the SPEF of
-r14's whole sign-off run. ``make views`` took 21 minutes, beside the release
-run, and ``make check-views`` passed in 3 minutes. With the hand-off SDC and
+We built the package of release 1.1 from r16's build (commit 0eba6d3,
+recorded in 6ae8430), with the SPEF of r16's whole sign-off run. ``make
+views`` took 15 minutes, beside the release run, and ``make check-views``
+passed. With the hand-off SDC and
 the package's SPEF, the netlist times as follows (ps):
 
 .. list-table::
@@ -545,32 +546,35 @@ the package's SPEF, the netlist times as follows (ps):
      - hold, views
      - hold, sign-off
    * - ``func``, SS
-     - 26.8
-     - 26.8
-     - 33.7
-     - 34.0
+     - 24.8
+     - 24.8
+     - 33.1
+     - 33.4
    * - ``func``, TT
-     - 200.9
-     - 200.5
-     - 18.5
-     - 18.3
+     - 158.9
+     - 161.0
+     - 22.6
+     - 23.7
    * - ``func``, FF
-     - 269.5
-     - 269.7
-     - 10.2
-     - 9.8
+     - 214.1
+     - 214.1
+     - 14.7
+     - 14.5
    * - ``shift``, SS
-     - 4905.8
-     - 4909.5
-     - 33.7
-     - 34.0
+     - 4920.7
+     - 4924.2
+     - 33.1
+     - 33.4
 
-The figures differ by up to 4 ps. The hand-off SDC names one reference
+The figures differ by up to 3.5 ps. The hand-off SDC names one reference
 register for all three corners, where sign-off picks one at each corner.
-We take that to be the cause and did not trace it further. Clock-to-output runs from 187.6 to 590.1 ps in the SS model and
-from 97.5 to 337.4 ps in the FF model, with no load on the outputs.
-``make test-check-views`` on the same package failed the check on both of
-its inputs, as it must. The extraction that stands in when no sign-off run
+We take that to be the cause and did not trace it further. Clock-to-output
+runs from 188.7 to 584.9 ps in the SS model and from 98.3 to 336.3 ps in
+the FF model, with no load on the outputs. The check-setup report lists
+the spare flops' clock pins as unclocked, since they are tied, and
+``make check-views`` notes them and leaves them out. ``make
+test-check-views`` was not run on this package. On release 1.0's package
+it failed the check on both of its inputs, as it must. The extraction that stands in when no sign-off run
 judged the database was run once on r12, and its SPEF equalled sign-off's
 but for the date.
 

@@ -8,6 +8,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from check_stage import setup_warnings  # noqa: E402
+
 HERE = Path(__file__).resolve().parent
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
@@ -245,7 +248,7 @@ def check_netlist(views, work, state):
         setup = reports.get("setup")
         if setup is None:
             raise RuntimeError(f"no check_setup report for {mode} at {corner}")
-        problems += [f"check_setup: {line.strip()}" for line in setup.splitlines() if line.strip()]
+        problems += setup_warnings(setup.splitlines(), True)
         clocks = {row[1]: row[2].split() for row in rows if row[0] == "clock"}
         for clock, sources in clocks.items():
             if len(sources) != 1 or sources[0] not in state["ports"]:
