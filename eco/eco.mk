@@ -16,7 +16,7 @@ ECO_LEFS = $(ECO_LEF_DIR)/asap7_tech_1x_201209.lef \
 ECO_SPARES = $(ECO_RESULTS)/eco_spares.csv
 
 .PHONY: eco-src eco-synth eco-patch eco-finish eco-timing signoff-eco checks-eco eco-image views-eco test-check-views-eco \
-  markers test-markers
+  markers test-markers router-check-eco test-router-check
 
 # PATCHED SOURCES
 eco-src: $(ECO_SRC)/design.json
@@ -136,3 +136,28 @@ test-markers:
 	$(CHECK_PYTHON) scripts/classify_markers.py $(FLOW_RESULTS)/5_4_eco.odb tests/cases/markers_garbled_box.rpt \
 	  > $(ECO_WORK)/markers_garbled.txt 2>&1; test $$? -eq 1
 	grep -q "^ERROR: tests/cases/markers_garbled_box.rpt line 9: expected the box" $(ECO_WORK)/markers_garbled.txt
+
+# ROUTER CHECK OF RELEASE 1.2
+# check_drc on 1.1's final database and on the ECO database, compared
+# marker by marker. The period is 7 global-route cells of 0.57 um, the grid
+# on which the check's markers of r17 lie.
+ROUTER_CHECK = $(ECO_WORK)/router_check
+ROUTER_CHECK_COMPARE = $(CHECK_PYTHON) scripts/compare_markers.py --changed $(ECO_STAGE)/routed_nets.txt --period 3.99
+
+router-check-eco:
+	mkdir -p $(ROUTER_CHECK)
+	for database in base eco; do \
+	  CHECK_ODB=$(FLOW_WORK)/results/asap7/masan_rpe/$$database/6_final.odb CHECK_REPORT=$(ROUTER_CHECK)/$$database.rpt \
+	    CHECK_NDR=on CHECK_MODE=check CHECK_THREADS=$(NUM_CORES) \
+	    openroad -no_splash -exit scripts/router_check.tcl > $(ROUTER_CHECK)/$$database.log 2>&1 || exit 1; \
+	  grep -q "^Router check markers: [0-9]" $(ROUTER_CHECK)/$$database.log || exit 1; \
+	done
+	$(ROUTER_CHECK_COMPARE) $(ROUTER_CHECK)/base.rpt $(ROUTER_CHECK)/eco.rpt > $(ROUTER_CHECK)/compare.txt
+	cat $(ROUTER_CHECK)/compare.txt
+
+# The garbled box in tests/cases must stop the comparison
+test-router-check:
+	mkdir -p $(ROUTER_CHECK)
+	$(ROUTER_CHECK_COMPARE) tests/cases/markers_garbled_box.rpt tests/cases/markers_garbled_box.rpt \
+	  > $(ROUTER_CHECK)/garbled.txt 2>&1; test $$? -eq 1
+	grep -q "^ERROR: tests/cases/markers_garbled_box.rpt line 9: expected the box" $(ROUTER_CHECK)/garbled.txt

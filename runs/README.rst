@@ -275,5 +275,5 @@ SRAM macros rests on their typical-only views and is an estimate.
      - 0 / 0 placed (r16's placement)
      - +13.7 worst (sign-off, ``func``, FF)
      - 0
-     - 0 in the ECO route's report; sign-off routing, DRC and LVS pass
+     - 0 in the ECO route's report; ``check_drc`` 537 against 1.1's 536, the one more on a changed net (record r17); sign-off routing, DRC and LVS pass
      - 8,494 routed and 109 of spares (56.67% with macros)

@@ -242,14 +242,51 @@ scratch copy with its own configuration, ``signoff run --only
 lock,design,bench``. The patched RTL with the same bench passed there and
 in r17's sign-off run.
 
+Router check of the whole database
+----------------------------------
+
+After the release, ``make router-check-eco`` ran ``drt::check_drc`` in 20
+um tiles over 1.1's final database and over r17's ECO database, on 12
+threads in 9 minutes, and compared the two reports marker by marker::
+
+  before: 536 markers, 536 within 0.06 um of the 3.99 um grid in x or y
+  after: 537 markers, 537 within 0.06 um of the 3.99 um grid in x or y
+  Only after the ECO: 1
+    Corner Spacing M3 (123.6780, 96.5570, 123.6960, 96.5650) net:_02391_ net:_02651_, 0.0060 um from the grid
+  Only before the ECO: 0
+  On the 91 changed nets: 1
+
+The 536 markers of 1.1's database are end-of-line keep-out (360),
+spacing (80), end-of-line spacing (44), corner spacing (40) and width (12)
+markers on M2 to M5, and both databases have every one of them. None is
+in the router's own reports of 1.1, which ended its detailed route with 0
+and its ECO reroute with the 931 above. Each lies within 60 nm of a line
+of a 3.99 um grid (seven global-route cells of 0.57 um) in x or y, where
+fewer than one marker in ten would by chance. Sign-off's routing check and
+DRC deck pass both databases.
+
+The one marker that the ECO added lies on that grid too, between the
+changed net ``_02651_`` and the unchanged ``_02391_`` on neighbouring M3
+tracks. Measured in the ECO database, the M3 of ``_02651_`` ends at y
+96.557 um in the enclosure of a V3 via (x 123.696 to 123.714 um), and
+``_02391_`` runs at x 123.660 to 123.678 um from y 95.760 to 96.893 um.
+The two run side by side for 64 nm at 18 nm, which is the LEF's M3
+spacing. The marker's box reaches from the corner of ``_02651_`` to the
+corner of a V2 via's enclosure of ``_02391_`` at y 96.565 um, 19.7 nm
+away against the LEF's corner spacing of 20 nm, but that corner lies on
+the straight edge of the net's wire, so the merged shape has no corner
+there. The ECO route's scratch design held the same two wires and its
+router reported 0 markers. In an earlier try, ``check_drc`` in the tiles
+around the changed nets read 4 markers on ``_01260_`` alone. r17's ECO
+database has none on that net. ``make test-router-check`` sees the
+comparison stop on the garbled report in ``tests/cases``.
+
 Not checked
 -----------
 
-* The router check of the whole spliced database (``drt::check_drc``)
-  was not run. In the tiles around the changed nets of an earlier try it
-  read 4 markers on one changed net alone (``_01260_``, a segment-size
-  net), which the scratch route had passed and which sign-off's routing
-  check and DRC deck do not report. They were not traced.
+* Why ``check_drc`` reports markers on the 3.99 um grid that the router
+  passed, and whether the 20 nm corner spacing applies to the one marker
+  that the ECO added (above), were not established.
 * The ECO stage compares wiring by path shapes and leaves the router's
   patches out, so a neighbour changed only in its patches would not be
   spliced. None was moved in r17.
