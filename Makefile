@@ -22,7 +22,7 @@ ci-bench:
 ci-flow:
 	$(MAKE) --no-print-directory -j1 NUM_CORES=$(CI_FLOW_CORES) PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	  CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
-	  global-place test-check-floorplan test-check-stage metrics-place spares test-spares
+	  global-place test-check-floorplan test-check-stage metrics-place spares test-spares test-router-check
 
 # The frozen 1.1 RTL keeps its bench gate. Coverage and mutants are judged
 # on the patched RTL of release 1.2 with its bench.
