@@ -25,6 +25,7 @@ module masan_assembler #(
   output logic               running,
   output logic               ended,
   output logic               lane_fault,
+  input  logic               lane_fault_taken,   // mclk has seen lane_fault
   output logic               overflow,
   output logic [31:0]        event_count,
   output logic [31:0]        stall_count
@@ -486,6 +487,8 @@ module masan_assembler #(
     end else begin
       if (word_event && any_saturated) begin
         lane_fault <= 1'b1;
+      end else if (lane_fault_taken) begin
+        lane_fault <= 1'b0;
       end
       if (first_drop) begin
         overflow <= 1'b1;

@@ -7,6 +7,7 @@ module masan_domain_link (
   input  logic [13:0] config_m,            // registered levels
   output logic [10:0] status_m,
   output logic        domain_reset_m,      // the domain is in reset
+  input  logic [2:0]  taken_m,             // status flags that mclk has seen
   output logic [31:0] events_m,
   output logic [31:0] stalls_m,
 
@@ -15,6 +16,7 @@ module masan_domain_link (
   input  logic        drst_n,
   output logic [13:0] config_d,
   output logic        count_clear,         // mclk is or was just in reset, so the counts restart
+  output logic [2:0]  taken_d,
   input  logic [10:0] status_d,
   input  logic        count_replay,        // count the scheduler, not the assembler
   input  logic [31:0] asm_events,
@@ -64,6 +66,21 @@ module masan_domain_link (
     .d     (status_q),
     .q     (status_sync)
   );
+
+  // STATUS HANDSHAKE
+  // The chain carries the inverse of taken_m and has no reset. Every
+  // reset of the domain lasts longer than the chain, so the chain holds
+  // taken_m's value before a flag can first be set.
+  logic [2:0] taken_n;
+
+  masan_sync #(.WIDTH(3), .RESET(1'b0)) u_status_taken_sync (
+    .clk   (dclk),
+    .rst_n (drst_n),
+    .d     (~taken_m),
+    .q     (taken_n)
+  );
+
+  assign taken_d = ~taken_n;
 
   // ARM ECHO
   // From an arm until the domain's echo rises, the status reads as zero, so

@@ -44,7 +44,12 @@ module masan_regs (
   input  logic [2:0]           axi_write_error,
   input  logic                 axi_read_error,
   input  logic [1:0]           axi_read_domain,
-  output logic [2:0][19:0]     recorded_len
+  output logic [2:0][19:0]     recorded_len,
+
+  // STATUS HANDSHAKE, ONE BIT A DOMAIN
+  output logic [2:0]           lane_fault_last,     // the flag as registered here
+  output logic [2:0]           ecc_corrected_last,
+  output logic [2:0]           ecc_double_last
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4D52_5045;
@@ -73,9 +78,6 @@ module masan_regs (
   logic [2:0]        overflow;
   logic [2:0]        domain_reset_flag;
   logic              config_err;
-  logic [2:0]        ecc_corrected_last;
-  logic [2:0]        ecc_double_last;
-  logic [2:0]        lane_fault_last;
   logic [2:0]        overflow_last;
 
   // ACCESS DECODE
@@ -101,7 +103,7 @@ module masan_regs (
   logic       ask_record;
   logic       ask_replay;
   logic       ask_stop;
-  logic [6:0] segment_total;
+  logic [7:0] segment_total;
   logic       arm_record;
   logic       arm_replay;
   logic       arm_refused;
@@ -109,8 +111,8 @@ module masan_regs (
   assign ask_record = access_wdata[0];
   assign ask_replay = access_wdata[1];
   assign ask_stop = access_wdata[3];
-  assign segment_total = {1'b0, segment_size[0]} + {1'b0, segment_size[1]} + {1'b0, segment_size[2]};
-  assign arm_refused = write_ctrl && !run_active && (ask_record != ask_replay) && (segment_total > 7'd32);
+  assign segment_total = {2'b00, segment_size[0]} + {2'b00, segment_size[1]} + {2'b00, segment_size[2]};
+  assign arm_refused = write_ctrl && !run_active && (ask_record != ask_replay) && (segment_total > 8'd32);
   assign arm_record = write_ctrl && !run_active && ask_record && !ask_replay && !arm_refused;
   assign arm_replay = write_ctrl && !run_active && ask_replay && !ask_record && !arm_refused;
 
@@ -286,7 +288,11 @@ module masan_regs (
   end
 
   // STICKY STATUS
-  // A clearing write loses to a set in the same cycle
+  // A clearing write loses to a set in the same cycle. A bit is set on a
+  // rising edge of its domain's flag. The cpu and noc flags of lane fault
+  // and ECC stay high in their domain until the registered copy here
+  // returns to it, and the mem flags last one cycle for each occurrence,
+  // so every occurrence after the previous one has ended gives a new edge.
   logic [29:16] clear_bits;
   assign clear_bits = write_status ? access_wdata[29:16] : 14'd0;
 

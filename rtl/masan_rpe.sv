@@ -171,6 +171,11 @@ module masan_rpe #(
   logic [10:0]      mem_status;
   logic [2:0][10:0] status_m;
   logic [2:0]       domain_reset;
+  logic [2:0]       lane_fault_taken;
+  logic [2:0]       ecc_corrected_taken;
+  logic [2:0]       ecc_double_taken;
+  logic [2:0]       cpu_taken;
+  logic [2:0]       noc_taken;
   logic [2:0][31:0] events;
   logic [2:0][31:0] stalls;
 
@@ -217,6 +222,7 @@ module masan_rpe #(
     .running      (cpu_status[0]),
     .ended        (cpu_status[1]),
     .lane_fault   (cpu_status[2]),
+    .lane_fault_taken (cpu_taken[0]),
     .overflow     (cpu_status[3]),
     .event_count  (cpu_asm_events),
     .stall_count  (cpu_asm_stalls)
@@ -244,6 +250,8 @@ module masan_rpe #(
     .replaying     (cpu_status[4]),
     .ecc_corrected (cpu_status[9]),
     .ecc_double    (cpu_status[10]),
+    .ecc_corrected_taken (cpu_taken[1]),
+    .ecc_double_taken    (cpu_taken[2]),
     .event_count   (cpu_sched_events),
     .stall_count   (cpu_sched_stalls)
   );
@@ -255,12 +263,14 @@ module masan_rpe #(
     .config_m       (domain_config[0]),
     .status_m       (status_m[0]),
     .domain_reset_m (domain_reset[0]),
+    .taken_m        ({ecc_double_taken[0], ecc_corrected_taken[0], lane_fault_taken[0]}),
     .events_m       (events[0]),
     .stalls_m       (stalls[0]),
     .dclk           (cclk),
     .drst_n         (c_rst_n),
     .config_d       (cpu_config),
     .count_clear    (cpu_count_clear),
+    .taken_d        (cpu_taken),
     .status_d       (cpu_status),
     .count_replay   (cpu_config[6]),
     .asm_events     (cpu_asm_events),
@@ -308,6 +318,7 @@ module masan_rpe #(
     .running      (noc_status[0]),
     .ended        (noc_status[1]),
     .lane_fault   (noc_status[2]),
+    .lane_fault_taken (noc_taken[0]),
     .overflow     (noc_status[3]),
     .event_count  (noc_asm_events),
     .stall_count  (noc_asm_stalls)
@@ -335,6 +346,8 @@ module masan_rpe #(
     .replaying     (noc_status[4]),
     .ecc_corrected (noc_status[9]),
     .ecc_double    (noc_status[10]),
+    .ecc_corrected_taken (noc_taken[1]),
+    .ecc_double_taken    (noc_taken[2]),
     .event_count   (noc_sched_events),
     .stall_count   (noc_sched_stalls)
   );
@@ -346,12 +359,14 @@ module masan_rpe #(
     .config_m       (domain_config[1]),
     .status_m       (status_m[1]),
     .domain_reset_m (domain_reset[1]),
+    .taken_m        ({ecc_double_taken[1], ecc_corrected_taken[1], lane_fault_taken[1]}),
     .events_m       (events[1]),
     .stalls_m       (stalls[1]),
     .dclk           (nclk),
     .drst_n         (n_rst_n),
     .config_d       (noc_config),
     .count_clear    (noc_count_clear),
+    .taken_d        (noc_taken),
     .status_d       (noc_status),
     .count_replay   (noc_config[6]),
     .asm_events     (noc_asm_events),
@@ -398,6 +413,7 @@ module masan_rpe #(
     .running      (mem_status[0]),
     .ended        (mem_status[1]),
     .lane_fault   (mem_status[2]),
+    .lane_fault_taken (1'b1),
     .overflow     (mem_status[3]),
     .event_count  (mem_asm_events),
     .stall_count  (mem_asm_stalls)
@@ -425,6 +441,8 @@ module masan_rpe #(
     .replaying     (mem_status[4]),
     .ecc_corrected (mem_status[9]),
     .ecc_double    (mem_status[10]),
+    .ecc_corrected_taken (1'b1),
+    .ecc_double_taken    (1'b1),
     .event_count   (mem_sched_events),
     .stall_count   (mem_sched_stalls)
   );
@@ -717,7 +735,10 @@ module masan_rpe #(
     .axi_write_error     (write_error),
     .axi_read_error      (read_error),
     .axi_read_domain     (read_error_domain),
-    .recorded_len        (recorded_len)
+    .recorded_len        (recorded_len),
+    .lane_fault_last     (lane_fault_taken),
+    .ecc_corrected_last  (ecc_corrected_taken),
+    .ecc_double_last     (ecc_double_taken)
   );
 
 endmodule

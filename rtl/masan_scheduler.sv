@@ -25,6 +25,8 @@ module masan_scheduler #(
   output logic               replaying,
   output logic               ecc_corrected,
   output logic               ecc_double,
+  input  logic               ecc_corrected_taken, // mclk has seen ecc_corrected
+  input  logic               ecc_double_taken,
   output logic [31:0]        event_count,
   output logic [31:0]        stall_count
 );
@@ -681,9 +683,13 @@ module masan_scheduler #(
     end else begin
       if (entry_valid && entry_corrected && !drain) begin
         ecc_corrected <= 1'b1;
+      end else if (ecc_corrected_taken) begin
+        ecc_corrected <= 1'b0;
       end
       if (enqueue && entry_bad && !drain) begin
         ecc_double <= 1'b1;
+      end else if (ecc_double_taken) begin
+        ecc_double <= 1'b0;
       end
     end
   end

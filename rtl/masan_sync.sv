@@ -1,6 +1,7 @@
 // Two-flop synchronizer for a level or a Gray-coded bus.
 module masan_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit RESET = 1'b1       // 0 for a chain that needs no reset
 ) (
   input  logic             clk,
   input  logic             rst_n,        // synchronous, of the receiving domain
@@ -10,11 +11,18 @@ module masan_sync #(
 
   logic [WIDTH-1:0] meta;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      meta <= '0;
-      q <= '0;
-    end else begin
+  if (RESET) begin : g_reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        meta <= '0;
+        q <= '0;
+      end else begin
+        meta <= d;
+        q <= meta;
+      end
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
       meta <= d;
       q <= meta;
     end

@@ -58,7 +58,12 @@ reason = "the FIFO reset handshake steps RUN, BLOCK, CLEAR and DONE in Gray orde
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cpu_assembler.ended", "u_cpu_assembler.lane_fault", "u_cpu_assembler.overflow", "u_cpu_link.running_q", "u_cpu_link.replaying_q", "u_cpu_scheduler.ecc_corrected", "u_cpu_scheduler.ecc_double", "u_cpu_scheduler.end_req", "u_cpu_scheduler.end_cause", "u_noc_assembler.ended", "u_noc_assembler.lane_fault", "u_noc_assembler.overflow", "u_noc_link.running_q", "u_noc_link.replaying_q", "u_noc_scheduler.ecc_corrected", "u_noc_scheduler.ecc_double", "u_noc_scheduler.end_req", "u_noc_scheduler.end_cause"]
-reason = "domain status levels into mclk; each holds until the next arm, and masan_regs reads END_CAUSE two mclk cycles after END_REQ, when the cause bits have settled"
+reason = "domain status levels into mclk; ended, overflow, running, replaying and the end request hold until the next arm, lane fault and the ECC flags hold until their return through u_status_taken_sync, and masan_regs reads END_CAUSE two mclk cycles after END_REQ, when the cause bits have settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.lane_fault_last", "u_regs.ecc_corrected_last", "u_regs.ecc_double_last"]
+reason = "the registered status flags return to the cpu and noc domains as the second half of a four-phase handshake, each bit held until its domain flag falls, into a two-flop masan_sync without reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -39,6 +39,8 @@ module masan_tb_domain
   int          hold_at [$];             // replay: domain cycle of an added synchronizer delay
   int          hold_lane [$];
   int          hold_length [$];
+  bit          freeze [LANES];          // the lane's synchronizer keeps its value
+  int          jump_lane = -1;          // a frozen lane that takes the far pointer at the next edge
 
   // CHECK RESULTS
   int          errors = 0;
@@ -93,6 +95,7 @@ module masan_tb_domain
       far_previous[i] = '0;
       far_change[i] = 0.0;
       hold[i] = 0;
+      freeze[i] = 0;
     end
     trace = $test$plusargs("trace");
     tap_ptr = '0;
@@ -340,12 +343,17 @@ module masan_tb_domain
         sync_q[i] = (mode == MODE_REPLAY && playback) ? playback_tap(i) : meta[i];
         if (hold[i] > 0) begin
           hold[i]--;
+        end else if (freeze[i]) begin
+          if (i == jump_lane) begin
+            meta[i] = far_last[i];
+          end
         end else if (now - far_change[i] < slip_window * period && $urandom_range(1, 0) == 1) begin
           meta[i] = far_previous[i];
         end else begin
           meta[i] = far_last[i];
         end
       end
+      jump_lane = -1;
     end
 
     // OUTPUTS
