@@ -18,6 +18,11 @@ ci:
 ci-bench:
 	$(MAKE) --no-print-directory -j1 bench test-model
 
+ci-flow:
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(CI_FLOW_CORES) PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  global-place test-check-floorplan test-check-stage metrics-place spares test-spares
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
