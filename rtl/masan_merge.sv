@@ -131,19 +131,8 @@ module masan_merge (
   logic [2:0]       seen;                // a word of the domain has arrived since the arm
   logic [2:0][1:0]  error_bits;          // ERROR payload waiting to be written
   logic [2:0][2:0]  ended_age;
-  logic [2:0]       room;
-
-  // A segment takes a word only with four pairs spare, which covers the
-  // pair queue and the lag of the registered count.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room <= '0;
-    end else begin
-      for (int d = 0; d < 3; d++) begin
-        room[d] <= ({1'b0, segment_count[d]} + 11'd4) <= {1'b0, segment_pairs[d]};
-      end
-    end
-  end
+  logic [2:0]       room;                // the segment has room for a new pair
+  logic [2:0]       single_burst;        // the region is one burst long
 
   // CANDIDATE WORDS
   logic [2:0]       from_source;         // the candidate is the source's word
@@ -155,7 +144,8 @@ module masan_merge (
   logic [2:0]       closing;
 
   for (genvar d = 0; d < 3; d++) begin : g_candidate
-    assign at_limit[d] = (bursts_left[d] == 20'd0) && (word_position[d] == 5'd0);
+    // In a one-burst region the limit is reached after START_LO and START_HI
+    assign at_limit[d] = (bursts_left[d] == 20'd0) && (word_position[d] == {3'd0, single_burst[d], 1'b0});
 
     assign marker_data[d] = {3'b000,
                              (state[d] == PAD) ? 30'd0 : {28'd0, error_bits[d] | {1'b0, at_limit[d]}},
@@ -170,7 +160,7 @@ module masan_merge (
     );
 
     assign from_source[d] = (state[d] == OPEN) && !at_limit[d] && (error_bits[d] == 2'd0);
-    assign candidate[d] = room[d]
+    assign candidate[d] = (room[d] || hold_valid[d])
                        && (((state[d] == OPEN) && (at_limit[d] || (error_bits[d] != 2'd0) || source_valid[d]))
                         || (state[d] == PAD));
     assign candidate_word[d] = from_source[d] ? source_word[d] : marker_word[d];
@@ -248,6 +238,7 @@ module masan_merge (
         word_position[d] <= '0;
         bursts_left[d] <= '0;
         seen[d] <= 1'b0;
+        single_burst[d] <= 1'b0;
         error_bits[d] <= '0;
         ended_age[d] <= '0;
       end
@@ -271,6 +262,7 @@ module masan_merge (
           hold_valid[d] <= 1'b0;
           word_position[d] <= '0;
           bursts_left[d] <= (region_len[d] == 20'd0) ? 20'd0 : region_len[d] - 20'd1;
+          single_burst[d] <= (region_len[d] <= 20'd1);
           seen[d] <= 1'b0;
           error_bits[d] <= '0;
           ended_age[d] <= '0;
@@ -376,11 +368,41 @@ module masan_merge (
     end
   end
 
+  // SEGMENT ROOM
+  // A pair holds its place in the segment from its first word on, while it
+  // is in the held word, the pair queue or the ring. The room flop is loaded
+  // for the cycle ahead, with the pair that this cycle starts, so a segment
+  // fills to its last pair. A spill read frees its place a cycle late.
+  logic [2:0]       front_queued;
+  logic [2:0]       back_queued;
+  logic [2:0][10:0] occupied;            // pairs of the domain held or on their way
+
+  for (genvar d = 0; d < 3; d++) begin : g_room
+    logic room_idle;
+    logic room_started;
+
+    assign front_queued[d] = (queue_count != 2'd0) && (front_domain == 2'(d));
+    assign back_queued[d] = (queue_count == 2'd2) && (back_domain == 2'(d));
+    assign occupied[d] = {1'b0, segment_count[d]}
+                       + {10'd0, front_queued[d]}
+                       + {10'd0, back_queued[d]}
+                       + {10'd0, hold_valid[d]};
+    assign room_idle = (occupied[d] + 11'd1) <= {1'b0, segment_pairs[d]};
+    assign room_started = (occupied[d] + 11'd2) <= {1'b0, segment_pairs[d]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        room[d] <= 1'b0;
+      end else begin
+        room[d] <= hold_load[d] ? room_started : room_idle;
+      end
+    end
+  end
+
   // STATUS
   for (genvar d = 0; d < 3; d++) begin : g_status
     logic queued;
-    assign queued = ((queue_count != 2'd0) && (front_domain == 2'(d)))
-                 || ((queue_count == 2'd2) && (back_domain == 2'(d)));
+    assign queued = front_queued[d] || back_queued[d];
     assign kill[d] = recording && ((state[d] == PAD) || (state[d] == DONE));
     assign closed[d] = (state[d] == DONE) && !queued;
   end
