@@ -308,13 +308,14 @@ module masan_assembler #(
   logic        head_is_event;
   logic [63:0] head_encoded;
 
-  // Words observed after the closing marker was queued are dropped without counting
+  // Words observed after the closing marker was queued are dropped without counting. Only drop mode discards
+  // a word that finds the queue full, because in stall mode the watermark keeps room for every word.
   assign room = free_entries > {6'd0, push};
   assign queue_pop = (queue_count != 2'd0) && room && !kill;
   assign queue_kept = queue_count - {1'b0, queue_pop};
   assign first_valid = obs_valid && !closed;
   assign first_fits = queue_kept != 2'd2;
-  assign first_drop = first_valid && !first_fits && !dropping;
+  assign first_drop = first_valid && !first_fits && !dropping && drop_mode;
   assign first_write = first_valid && first_fits && !dropping && !kill;
   assign second_write = obs_hi && first_write;
   assign second_word = marker(KIND_START_HI, 16'd0, obs_hi_payload);
@@ -470,12 +471,21 @@ module masan_assembler #(
 
   // RECORD STALL
   // Once requested, the stall holds until no lane has 4 or more pending, so the first domain cycle after it
-  // finds at most 5 in any lane
+  // finds at most 5 in any lane. From the first stalled cycle with room above the watermark only the lanes hold
+  // the request. The pre-advance words that follow may use the reserve, and a slowly draining source would
+  // otherwise hold the stall with a word for each lane that reaches 4.
+  logic below_watermark;
+  logic releasing;                       // this stall has seen room and ends once the lanes are written
+
+  assign below_watermark = free_entries <= watermark;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_stall <= 1'b0;
+      releasing <= 1'b0;
     end else begin
-      rec_stall <= recording && !closing && !drop_mode && ((free_entries <= watermark) || (rec_stall && any_pending));
+      rec_stall <= recording && !closing && !drop_mode && ((below_watermark && !releasing) || (rec_stall && any_pending));
+      releasing <= rec_stall && (releasing || (stalled_cycle && (free_entries > watermark)));
     end
   end
 
