@@ -5,6 +5,7 @@ module masan_domain_link (
   input  logic        mrst_n,
   input  logic        arm_m,               // one cycle at an arm
   input  logic [13:0] config_m,            // registered levels
+  output logic        disarm_seen_m,       // the domain has seen the last disarm
   output logic [10:0] status_m,
   output logic        domain_reset_m,      // the domain is in reset
   input  logic [2:0]  taken_m,             // status flags that mclk has seen
@@ -89,7 +90,7 @@ module masan_domain_link (
   logic armed_d;
   logic echo;
   logic echo_m;
-  logic echo_m_q;
+  logic armed_m;
   logic live;
 
   always_ff @(posedge dclk) begin
@@ -109,19 +110,44 @@ module masan_domain_link (
     .q     (echo_m)
   );
 
+  // An echo counts only while the arm level is out, and the level leaves
+  // only with the echo low, so the echo of the last run is never taken
+  assign armed_m = config_m[0] || config_m[1];
+
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
-      echo_m_q <= 1'b0;
       live <= 1'b0;
     end else begin
-      echo_m_q <= echo_m;
       if (arm_m) begin
         live <= 1'b0;
-      end else if (echo_m && !echo_m_q) begin
+      end else if (echo_m && armed_m) begin
         live <= 1'b1;
       end
     end
   end
+
+  // DISARM SEEN
+  // The echo is trusted only once the arm level has been low for longer
+  // than the round trip through both synchronizers (10 mclk cycles for
+  // nclk), because a level that was high only briefly may not have echoed
+  // yet. An arm written just after a run's end then leaves at most 11
+  // cycles late and reaches nclk within 16 ns of the write, while reg_ack
+  // needs at least 21 ns.
+  localparam logic [3:0] DISARM_CYCLES = 4'd11;
+
+  logic [3:0] disarm_age;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      disarm_age <= '0;
+    end else if (armed_m) begin
+      disarm_age <= '0;
+    end else if (disarm_age != DISARM_CYCLES) begin
+      disarm_age <= disarm_age + 4'd1;
+    end
+  end
+
+  assign disarm_seen_m = (disarm_age == DISARM_CYCLES) && !echo_m;
 
   assign status_m = status_sync & {11{live && !arm_m}};
 

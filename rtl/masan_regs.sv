@@ -17,6 +17,7 @@ module masan_regs (
   output logic                 run_end,            // one cycle as the last domain ends
   output logic                 steer_enable,       // replay armed and not ended
   output logic [2:0][13:0]     domain_config,      // registered levels for each domain
+  input  logic [2:0]           disarm_seen,        // the domain has seen its last disarm
   output logic [2:0][31:0]     region_base,
   output logic [2:0][19:0]     region_len,
   output logic [2:0][5:0]      segment_size,
@@ -371,13 +372,26 @@ module masan_regs (
   end
 
   // DOMAIN LEVELS
-  // Every level that crosses to a domain leaves a flop. Stop and replay end
-  // are qualified by their arm so that an arm never meets a stale stop.
-  // The replay end level is taken from the condition that sets replay_end,
-  // so it leaves for the domains in the same cycle as replay_end itself.
-  logic replay_end_set;
+  // Every level that crosses to a domain leaves a flop. Stop, kill and
+  // replay end are qualified by the domain's own arm level so that an arm
+  // never meets a stale stop. The replay end level is taken from the
+  // condition that sets replay_end, so it leaves for the domains in the
+  // same cycle as replay_end itself.
+  // An arm accepted soon after a run's end is held back from a domain
+  // until its link reports the disarm seen, because a low of one mclk
+  // cycle can fall between two edges of the domain's synchronizer.
+  logic       replay_end_set;
+  logic [2:0] arm_open;                  // the domain may take the current arm
+  logic [2:0] domain_rec_arm;
+  logic [2:0] domain_rep_arm;
 
   assign replay_end_set = rep_arm && !replay_end && (replay_break || (write_ctrl && ask_stop));
+
+  for (genvar d = 0; d < 3; d++) begin : g_arm
+    assign arm_open[d] = domain_config[d][0] || domain_config[d][1] || disarm_seen[d];
+    assign domain_rec_arm[d] = rec_arm && arm_open[d];
+    assign domain_rep_arm[d] = rep_arm && arm_open[d];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -388,12 +402,12 @@ module masan_regs (
       for (int d = 0; d < 3; d++) begin
         domain_config[d] <= {watermark[d],
                              replay_mode,
-                             (replay_end || replay_end_set) && rep_arm,
-                             kill[d],
-                             stop_req && rec_arm,
+                             (replay_end || replay_end_set) && domain_rep_arm[d],
+                             kill[d] && domain_rec_arm[d],
+                             stop_req && domain_rec_arm[d],
                              drop,
-                             rep_arm,
-                             rec_arm};
+                             domain_rep_arm[d],
+                             domain_rec_arm[d]};
       end
     end
   end

@@ -178,10 +178,12 @@ module masan_rpe #(
   logic [2:0]       noc_taken;
   logic [2:0][31:0] events;
   logic [2:0][31:0] stalls;
+  logic [2:0]       disarm_seen;
 
   assign mem_config = domain_config[2];
   assign status_m[2] = mem_status;
   assign domain_reset[2] = 1'b0;
+  assign disarm_seen[2] = 1'b1;                  // mem runs on mclk and sees every disarm
 
   // CPU DOMAIN
   logic        cpu_push;
@@ -261,6 +263,7 @@ module masan_rpe #(
     .mrst_n         (m_rst_n),
     .arm_m          (arm),
     .config_m       (domain_config[0]),
+    .disarm_seen_m  (disarm_seen[0]),
     .status_m       (status_m[0]),
     .domain_reset_m (domain_reset[0]),
     .taken_m        ({ecc_double_taken[0], ecc_corrected_taken[0], lane_fault_taken[0]}),
@@ -357,6 +360,7 @@ module masan_rpe #(
     .mrst_n         (m_rst_n),
     .arm_m          (arm),
     .config_m       (domain_config[1]),
+    .disarm_seen_m  (disarm_seen[1]),
     .status_m       (status_m[1]),
     .domain_reset_m (domain_reset[1]),
     .taken_m        ({ecc_double_taken[1], ecc_corrected_taken[1], lane_fault_taken[1]}),
@@ -712,6 +716,7 @@ module masan_rpe #(
     .run_end             (run_end),
     .steer_enable        (steer_enable),
     .domain_config       (domain_config),
+    .disarm_seen         (disarm_seen),
     .region_base         (region_base),
     .region_len          (region_len),
     .segment_size        (segment_size),

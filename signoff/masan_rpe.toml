@@ -73,7 +73,7 @@ reason = "toggles and levels of the counter snapshot, arm echo and register-port
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.domain_config"]
-reason = "configuration bits into cclk and nclk; writes are ignored while a run is active, so the bits are static whenever a domain uses them"
+reason = "control levels into cclk and nclk, each into a two-flop masan_sync; after a disarm the arm levels stay low until the domain echo is low again and 11 mclk cycles have passed, so no domain steps over a disarm; stop, kill and replay end are qualified by the domain arm level, rise at most once a run and fall with the arm; the watermark, drop and replay-mode bits change only while no run is active; the domain reads the watermark and drop only once its record has started, and replay mode changes only with an arm, which restarts the counts it selects"
 
 [[crossing]]
 scheme = "reset"
