@@ -16,7 +16,7 @@ module masan_assembler #(
   input  logic [6:0]         watermark,
   input  logic [6:0]         free_entries,
   input  logic               stall_pin,
-  input  logic               count_clear,        // the registers were reset alone
+  input  logic               count_clear,        // a new arm or a reset of mclk
   output logic               push,
   output logic [63:0]        push_word,
   output logic               rec_stall,
@@ -505,7 +505,7 @@ module masan_assembler #(
   logic stall_step;
   logic stall_low_full;
 
-  assign count_reset = !rst_n || arm_rise || count_clear;
+  assign count_reset = count_clear;
   assign event_step = push_is_event;
   assign stall_step = stalled_cycle && recording;
 

@@ -16,10 +16,9 @@ module masan_domain_link (
   input  logic        dclk,
   input  logic        drst_n,
   output logic [13:0] config_d,
-  output logic        count_clear,         // mclk is or was just in reset, so the counts restart
+  output logic        count_clear,         // a new arm or a reset of mclk, so the counts restart
   output logic [2:0]  taken_d,
   input  logic [10:0] status_d,
-  input  logic        count_replay,        // count the scheduler, not the assembler
   input  logic [31:0] asm_events,
   input  logic [31:0] asm_stalls,
   input  logic [31:0] sched_events,
@@ -162,7 +161,8 @@ module masan_domain_link (
 
   // MCLK RESET
   // A reset of mclk alone clears the domain's counts and snapshot, so that
-  // EVENTS and STALLS read their reset value afterwards
+  // EVENTS and STALLS read their reset value afterwards. The chain has no
+  // reset, because a reset of the domain alone must keep the counts.
   logic mclk_up;
   logic mclk_up_d;
 
@@ -174,14 +174,38 @@ module masan_domain_link (
     end
   end
 
-  masan_sync u_mclk_up_sync (
+  masan_sync #(.RESET(1'b0)) u_mclk_up_sync (
     .clk   (dclk),
     .rst_n (drst_n),
     .d     (mclk_up),
     .q     (mclk_up_d)
   );
 
-  assign count_clear = !mclk_up_d;
+  // COUNT RESTART
+  // The arm and replay-mode levels take a second chain without reset, so
+  // the counts restart at an arm but not when the domain leaves its own
+  // reset in the middle of a run
+  logic [2:0] count_levels;
+  logic       count_armed;
+  logic       count_replay;
+
+  masan_sync #(.WIDTH(3), .RESET(1'b0)) u_count_sync (
+    .clk   (dclk),
+    .rst_n (drst_n),
+    .d     ({config_m[6], config_m[1:0]}),
+    .q     (count_levels)
+  );
+
+  always_ff @(posedge dclk) begin
+    if (!mclk_up_d) begin
+      count_armed <= 1'b0;
+    end else begin
+      count_armed <= count_levels[0] || count_levels[1];
+    end
+  end
+
+  assign count_replay = count_levels[2];
+  assign count_clear = !mclk_up_d || ((count_levels[0] || count_levels[1]) && !count_armed);
 
   // COUNTER SNAPSHOTS
   // The domain loads a new snapshot only after mclk has taken the last one,
@@ -192,28 +216,22 @@ module masan_domain_link (
   logic        taken_toggle_d;
   logic        snapshot_toggle_m;
 
-  masan_sync u_taken_sync (
+  masan_sync #(.RESET(1'b0)) u_taken_sync (
     .clk   (dclk),
     .rst_n (drst_n),
     .d     (taken_toggle),
     .q     (taken_toggle_d)
   );
 
-  // While the counts are cleared the snapshot is held at zero, whatever the
-  // toggles say, because mclk is in reset or about to take the next one
+  // The snapshot follows mclk's reset, not the domain's, so it goes on
+  // through a reset of the domain alone and keeps the counts readable
   always_ff @(posedge dclk) begin
-    if (!drst_n) begin
+    if (!mclk_up_d) begin
       snapshot <= '0;
       snapshot_toggle <= 1'b0;
-    end else begin
-      if (count_clear) begin
-        snapshot <= '0;
-      end else if (taken_toggle_d == snapshot_toggle) begin
-        snapshot <= count_replay ? {sched_stalls, sched_events} : {asm_stalls, asm_events};
-      end
-      if (taken_toggle_d == snapshot_toggle) begin
-        snapshot_toggle <= !snapshot_toggle;
-      end
+    end else if (taken_toggle_d == snapshot_toggle) begin
+      snapshot <= count_replay ? {sched_stalls, sched_events} : {asm_stalls, asm_events};
+      snapshot_toggle <= !snapshot_toggle;
     end
   end
 

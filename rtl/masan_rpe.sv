@@ -275,7 +275,6 @@ module masan_rpe #(
     .count_clear    (cpu_count_clear),
     .taken_d        (cpu_taken),
     .status_d       (cpu_status),
-    .count_replay   (cpu_config[6]),
     .asm_events     (cpu_asm_events),
     .asm_stalls     (cpu_asm_stalls),
     .sched_events   (cpu_sched_events),
@@ -372,7 +371,6 @@ module masan_rpe #(
     .count_clear    (noc_count_clear),
     .taken_d        (noc_taken),
     .status_d       (noc_status),
-    .count_replay   (noc_config[6]),
     .asm_events     (noc_asm_events),
     .asm_stalls     (noc_asm_stalls),
     .sched_events   (noc_sched_events),
@@ -393,6 +391,9 @@ module masan_rpe #(
   logic [31:0] mem_asm_stalls;
   logic [31:0] mem_sched_events;
   logic [31:0] mem_sched_stalls;
+  logic        mem_count_clear;
+
+  assign mem_count_clear = !m_rst_n || arm;
 
   masan_assembler #(.LANES(8), .DOMAIN(2'd2)) u_mem_assembler (
     .clk          (mclk),
@@ -408,7 +409,7 @@ module masan_rpe #(
     .watermark    (mem_config[13:7]),
     .free_entries (mem_free_entries),
     .stall_pin    (mem_stall),
-    .count_clear  (1'b0),
+    .count_clear  (mem_count_clear),
     .push         (mem_push),
     .push_word    (mem_push_word),
     .rec_stall    (mem_rec_stall),
@@ -432,7 +433,7 @@ module masan_rpe #(
     .start_edge    (mem_start_edge),
     .live_ptr      (mem_live_ptr),
     .rec_stall     (mem_rec_stall),
-    .count_clear   (1'b0),
+    .count_clear   (mem_count_clear),
     .in_valid      (mem_in_valid),
     .in_word       (mem_in_word),
     .in_ready      (mem_in_ready),

@@ -12,7 +12,7 @@ module masan_scheduler #(
   input  logic               start_edge,
   input  logic [5*LANES-1:0] live_ptr,
   input  logic               rec_stall,
-  input  logic               count_clear,        // the registers were reset alone
+  input  logic               count_clear,        // a new arm or a reset of mclk
   input  logic               in_valid,
   input  logic [63:0]        in_word,
   output logic               in_ready,
@@ -702,9 +702,11 @@ module masan_scheduler #(
   logic stall_step;
   logic stall_low_full;
 
-  assign count_reset = !rst_n || arm_rise || count_clear;
-  assign event_step = match_1;
-  assign stall_step = stall_1 && rep_arm_q;
+  // Matches and stalls are counted at the pins, so that none still in the
+  // output registers at a reset of the domain is counted
+  assign count_reset = count_clear;
+  assign event_step = match;
+  assign stall_step = stall && rep_arm_q;
 
   always_ff @(posedge clk) begin
     if (count_reset) begin

@@ -73,12 +73,12 @@ reason = "toggles and levels of the counter snapshot, arm echo and register-port
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.domain_config"]
-reason = "control levels into cclk and nclk, each into a two-flop masan_sync; after a disarm the arm levels stay low until the domain echo is low again and 11 mclk cycles have passed, so no domain steps over a disarm; stop, kill and replay end are qualified by the domain arm level, rise at most once a run and fall with the arm; the watermark, drop and replay-mode bits change only while no run is active; the domain reads the watermark and drop only once its record has started, and replay mode changes only with an arm, which restarts the counts it selects"
+reason = "control levels into cclk and nclk, each into a two-flop masan_sync (u_config_sync, and u_count_sync without reset for the arm and replay-mode bits that restart the counts); after a disarm the arm levels stay low until the domain echo is low again and 11 mclk cycles have passed, so no domain steps over a disarm; stop, kill and replay end are qualified by the domain arm level, rise at most once a run and fall with the arm; the watermark, drop and replay-mode bits change only while no run is active; the domain reads the watermark and drop only once its record has started, and replay mode changes only with an arm, which restarts the counts it selects"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_cpu_link.domain_up", "u_noc_link.domain_up", "u_cpu_link.mclk_up", "u_noc_link.mclk_up"]
-reason = "levels that follow a domain's reset synchronizer and tell the other side that the domain is up, each into a reset-style two-flop chain"
+reason = "levels that follow a domain's reset synchronizer and tell the other side that the domain is up, each into a two-flop chain; the mclk_up chains have no reset, so that a reset of the domain alone keeps its counts"
 
 [[crossing]]
 scheme = "qualified"
