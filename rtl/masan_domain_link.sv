@@ -5,6 +5,7 @@ module masan_domain_link (
   input  logic        mrst_n,
   input  logic        arm_m,               // one cycle at an arm
   input  logic [13:0] config_m,            // registered levels
+  output logic        disarm_seen_m,       // the domain has seen the last disarm
   output logic [10:0] status_m,
   output logic        domain_reset_m,      // the domain is in reset
   input  logic [2:0]  taken_m,             // status flags that mclk has seen
@@ -15,10 +16,9 @@ module masan_domain_link (
   input  logic        dclk,
   input  logic        drst_n,
   output logic [13:0] config_d,
-  output logic        count_clear,         // mclk is or was just in reset, so the counts restart
+  output logic        count_clear,         // a new arm or a reset of mclk, so the counts restart
   output logic [2:0]  taken_d,
   input  logic [10:0] status_d,
-  input  logic        count_replay,        // count the scheduler, not the assembler
   input  logic [31:0] asm_events,
   input  logic [31:0] asm_stalls,
   input  logic [31:0] sched_events,
@@ -89,7 +89,7 @@ module masan_domain_link (
   logic armed_d;
   logic echo;
   logic echo_m;
-  logic echo_m_q;
+  logic armed_m;
   logic live;
 
   always_ff @(posedge dclk) begin
@@ -109,19 +109,44 @@ module masan_domain_link (
     .q     (echo_m)
   );
 
+  // An echo counts only while the arm level is out, and the level leaves
+  // only with the echo low, so the echo of the last run is never taken
+  assign armed_m = config_m[0] || config_m[1];
+
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
-      echo_m_q <= 1'b0;
       live <= 1'b0;
     end else begin
-      echo_m_q <= echo_m;
       if (arm_m) begin
         live <= 1'b0;
-      end else if (echo_m && !echo_m_q) begin
+      end else if (echo_m && armed_m) begin
         live <= 1'b1;
       end
     end
   end
+
+  // DISARM SEEN
+  // The echo is trusted only once the arm level has been low for longer
+  // than the round trip through both synchronizers (10 mclk cycles for
+  // nclk), because a level that was high only briefly may not have echoed
+  // yet. An arm written just after a run's end then leaves at most 11
+  // cycles late and reaches nclk within 16 ns of the write, while reg_ack
+  // needs at least 21 ns.
+  localparam logic [3:0] DISARM_CYCLES = 4'd11;
+
+  logic [3:0] disarm_age;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      disarm_age <= '0;
+    end else if (armed_m) begin
+      disarm_age <= '0;
+    end else if (disarm_age != DISARM_CYCLES) begin
+      disarm_age <= disarm_age + 4'd1;
+    end
+  end
+
+  assign disarm_seen_m = (disarm_age == DISARM_CYCLES) && !echo_m;
 
   assign status_m = status_sync & {11{live && !arm_m}};
 
@@ -136,7 +161,8 @@ module masan_domain_link (
 
   // MCLK RESET
   // A reset of mclk alone clears the domain's counts and snapshot, so that
-  // EVENTS and STALLS read their reset value afterwards
+  // EVENTS and STALLS read their reset value afterwards. The chain has no
+  // reset, because a reset of the domain alone must keep the counts.
   logic mclk_up;
   logic mclk_up_d;
 
@@ -148,14 +174,38 @@ module masan_domain_link (
     end
   end
 
-  masan_sync u_mclk_up_sync (
+  masan_sync #(.RESET(1'b0)) u_mclk_up_sync (
     .clk   (dclk),
     .rst_n (drst_n),
     .d     (mclk_up),
     .q     (mclk_up_d)
   );
 
-  assign count_clear = !mclk_up_d;
+  // COUNT RESTART
+  // The arm and replay-mode levels take a second chain without reset, so
+  // the counts restart at an arm but not when the domain leaves its own
+  // reset in the middle of a run
+  logic [2:0] count_levels;
+  logic       count_armed;
+  logic       count_replay;
+
+  masan_sync #(.WIDTH(3), .RESET(1'b0)) u_count_sync (
+    .clk   (dclk),
+    .rst_n (drst_n),
+    .d     ({config_m[6], config_m[1:0]}),
+    .q     (count_levels)
+  );
+
+  always_ff @(posedge dclk) begin
+    if (!mclk_up_d) begin
+      count_armed <= 1'b0;
+    end else begin
+      count_armed <= count_levels[0] || count_levels[1];
+    end
+  end
+
+  assign count_replay = count_levels[2];
+  assign count_clear = !mclk_up_d || ((count_levels[0] || count_levels[1]) && !count_armed);
 
   // COUNTER SNAPSHOTS
   // The domain loads a new snapshot only after mclk has taken the last one,
@@ -166,28 +216,22 @@ module masan_domain_link (
   logic        taken_toggle_d;
   logic        snapshot_toggle_m;
 
-  masan_sync u_taken_sync (
+  masan_sync #(.RESET(1'b0)) u_taken_sync (
     .clk   (dclk),
     .rst_n (drst_n),
     .d     (taken_toggle),
     .q     (taken_toggle_d)
   );
 
-  // While the counts are cleared the snapshot is held at zero, whatever the
-  // toggles say, because mclk is in reset or about to take the next one
+  // The snapshot follows mclk's reset, not the domain's, so it goes on
+  // through a reset of the domain alone and keeps the counts readable
   always_ff @(posedge dclk) begin
-    if (!drst_n) begin
+    if (!mclk_up_d) begin
       snapshot <= '0;
       snapshot_toggle <= 1'b0;
-    end else begin
-      if (count_clear) begin
-        snapshot <= '0;
-      end else if (taken_toggle_d == snapshot_toggle) begin
-        snapshot <= count_replay ? {sched_stalls, sched_events} : {asm_stalls, asm_events};
-      end
-      if (taken_toggle_d == snapshot_toggle) begin
-        snapshot_toggle <= !snapshot_toggle;
-      end
+    end else if (taken_toggle_d == snapshot_toggle) begin
+      snapshot <= count_replay ? {sched_stalls, sched_events} : {asm_stalls, asm_events};
+      snapshot_toggle <= !snapshot_toggle;
     end
   end
 

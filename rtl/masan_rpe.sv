@@ -178,10 +178,12 @@ module masan_rpe #(
   logic [2:0]       noc_taken;
   logic [2:0][31:0] events;
   logic [2:0][31:0] stalls;
+  logic [2:0]       disarm_seen;
 
   assign mem_config = domain_config[2];
   assign status_m[2] = mem_status;
   assign domain_reset[2] = 1'b0;
+  assign disarm_seen[2] = 1'b1;                  // mem runs on mclk and sees every disarm
 
   // CPU DOMAIN
   logic        cpu_push;
@@ -261,6 +263,7 @@ module masan_rpe #(
     .mrst_n         (m_rst_n),
     .arm_m          (arm),
     .config_m       (domain_config[0]),
+    .disarm_seen_m  (disarm_seen[0]),
     .status_m       (status_m[0]),
     .domain_reset_m (domain_reset[0]),
     .taken_m        ({ecc_double_taken[0], ecc_corrected_taken[0], lane_fault_taken[0]}),
@@ -272,7 +275,6 @@ module masan_rpe #(
     .count_clear    (cpu_count_clear),
     .taken_d        (cpu_taken),
     .status_d       (cpu_status),
-    .count_replay   (cpu_config[6]),
     .asm_events     (cpu_asm_events),
     .asm_stalls     (cpu_asm_stalls),
     .sched_events   (cpu_sched_events),
@@ -357,6 +359,7 @@ module masan_rpe #(
     .mrst_n         (m_rst_n),
     .arm_m          (arm),
     .config_m       (domain_config[1]),
+    .disarm_seen_m  (disarm_seen[1]),
     .status_m       (status_m[1]),
     .domain_reset_m (domain_reset[1]),
     .taken_m        ({ecc_double_taken[1], ecc_corrected_taken[1], lane_fault_taken[1]}),
@@ -368,7 +371,6 @@ module masan_rpe #(
     .count_clear    (noc_count_clear),
     .taken_d        (noc_taken),
     .status_d       (noc_status),
-    .count_replay   (noc_config[6]),
     .asm_events     (noc_asm_events),
     .asm_stalls     (noc_asm_stalls),
     .sched_events   (noc_sched_events),
@@ -389,6 +391,9 @@ module masan_rpe #(
   logic [31:0] mem_asm_stalls;
   logic [31:0] mem_sched_events;
   logic [31:0] mem_sched_stalls;
+  logic        mem_count_clear;
+
+  assign mem_count_clear = !m_rst_n || arm;
 
   masan_assembler #(.LANES(8), .DOMAIN(2'd2)) u_mem_assembler (
     .clk          (mclk),
@@ -404,7 +409,7 @@ module masan_rpe #(
     .watermark    (mem_config[13:7]),
     .free_entries (mem_free_entries),
     .stall_pin    (mem_stall),
-    .count_clear  (1'b0),
+    .count_clear  (mem_count_clear),
     .push         (mem_push),
     .push_word    (mem_push_word),
     .rec_stall    (mem_rec_stall),
@@ -428,7 +433,7 @@ module masan_rpe #(
     .start_edge    (mem_start_edge),
     .live_ptr      (mem_live_ptr),
     .rec_stall     (mem_rec_stall),
-    .count_clear   (1'b0),
+    .count_clear   (mem_count_clear),
     .in_valid      (mem_in_valid),
     .in_word       (mem_in_word),
     .in_ready      (mem_in_ready),
@@ -712,6 +717,7 @@ module masan_rpe #(
     .run_end             (run_end),
     .steer_enable        (steer_enable),
     .domain_config       (domain_config),
+    .disarm_seen         (disarm_seen),
     .region_base         (region_base),
     .region_len          (region_len),
     .segment_size        (segment_size),
