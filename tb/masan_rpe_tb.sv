@@ -1944,6 +1944,96 @@ module masan_rpe_tb;
     end
   endtask
 
+  // SEGMENTS OF ONE BURST
+  // A segment of one burst holds exactly the 16 pairs of a spill, so it must spill each time it is full.
+  task automatic one_burst_segment(input int d);
+    string name;
+
+    name = $sformatf("record with a segment of one burst for the %s domain", domain_name(d));
+    start_soc();
+    seg_size = '{10, 10, 10};
+    seg_size[d] = 1;
+    write_config(0);
+    set_all_traffic(32'h5E60 + 32'(d), 13, 13, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.9);
+    #4000.0;
+    request_stop();
+    wait_disarmed(3000.0, name);
+    read_recorded_len();
+    check_all_records(name);
+    if (recorded_len[d] < 4) begin
+      fail($sformatf("%s: RECORDED_LEN %0d, the segment did not refill", name, recorded_len[d]));
+    end
+    seg_size = '{12, 10, 10};
+  endtask
+
+  // COUNTERS AFTER A RESET OF ONE DOMAIN
+  // EVENTS and STALLS keep the counts of the run up to the reset. In record, EVENTS lies between the event words in
+  // DRAM and those of every domain cycle before the reset. The counts cross into mclk with some delay, so the least
+  // count leaves out the last 16 domain cycles before the reset, and the most adds the three decisions that were
+  // still in the output registers.
+  task automatic check_reset_counters(input int d, input realtime reset_at, input bit replay);
+    logic [31:0] events;
+    logic [31:0] stalls;
+    realtime settled;
+    int events_least;
+    int events_most;
+    int stalls_least;
+    int stalls_most;
+    string name;
+
+    name = $sformatf("%s with the %s domain reset alone", replay ? "replay" : "record", domain_name(d));
+    fetch(d, 0);
+    settled = reset_at - 16.0 * period[d];
+    events_least = 0;
+    events_most = 0;
+    stalls_least = 0;
+    stalls_most = 3;
+
+    // EVENTS
+    if (replay) begin
+      for (int k = 0; k < log_time.size(); k++) begin
+        if (log_match[k] && log_force[k] && !log_stall[k] && log_time[k] < reset_at) begin
+          events_most++;
+          events_least += int'(log_time[k] < settled);
+        end
+      end
+      events_most += 3;
+    end else begin
+      events_least = count_type(d, 1);
+      for (int j = 0; j < ref_type.size(); j++) begin
+        if (ref_type[j] == 1 && log_time[ref_clock[j]] < reset_at) begin
+          events_most++;
+        end
+      end
+    end
+
+    // STALLS
+    for (int k = 0; k < log_stall.size(); k++) begin
+      if (log_stall[k]) begin
+        stalls_most++;
+        if (log_time[k] < settled && (log_force[k] || !replay)) begin
+          stalls_least++;
+        end
+      end
+    end
+
+    reg_read(REG_EVENTS + 10'(d), events);
+    reg_read(REG_STALLS + 10'(d), stalls);
+    $display("%s: EVENTS %0d, expected %0d to %0d, STALLS %0d, expected %0d to %0d", name, events, events_least,
+             events_most, stalls, stalls_least, stalls_most);
+    if (int'(events) < events_least || int'(events) > events_most) begin
+      fail($sformatf("%s: EVENTS reads %0d, the run up to the reset gives %0d to %0d", name, events, events_least,
+                     events_most));
+    end
+    if (int'(stalls) < stalls_least || int'(stalls) > stalls_most) begin
+      fail($sformatf("%s: STALLS reads %0d, the run up to the reset gives %0d to %0d", name, stalls, stalls_least,
+                     stalls_most));
+    end
+  endtask
+
   task automatic test_record();
     logic [31:0] status;
     register_check();
@@ -1990,6 +2080,10 @@ module masan_rpe_tb;
     check_fault_reads();
     for (int d = 0; d < 3; d++) begin
       set_freeze(d, 0);
+    end
+
+    for (int d = 0; d < 3; d++) begin
+      one_burst_segment(d);
     end
   endtask
 
@@ -2333,6 +2427,7 @@ module masan_rpe_tb;
         for (int d = 0; d < 3; d++) begin
           check_record(d, d == which ? CLOSE_NONE : KIND_STOP, 0, '0);
         end
+        check_reset_counters(which, reset_at, 0);
         reg_read(REG_STATUS, status);
         if (!status[26 + which] || status[3 + which] == 1'b0 && status[which]) begin
           fail($sformatf("STATUS %h after domain %0d reset in record", status, which));
@@ -2506,6 +2601,7 @@ module masan_rpe_tb;
         for (int d = 0; d < 3; d++) begin
           check_replay_end_after(d, reset_at, d == which ? reset_at : arrival);
         end
+        check_reset_counters(which, reset_at, 1);
         check_replay_status(status, which, CAUSE_RESET);
         if (!status[26 + which]) begin
           fail($sformatf("STATUS %h: DOMAIN_RESET of domain %0d not set", status, which));
