@@ -16,6 +16,7 @@ module masan_rpe_tb;
   real mclk_period = 1.0;
   real period [3] = '{0.8333, 1.25, 1.0};
   real jitter = 0.004;
+  real rclk_delay = 0.0;                  // added once to the next rclk edge
 
   initial begin
     real edge_time;
@@ -55,7 +56,8 @@ module masan_rpe_tb;
     forever begin
       #(edge_time + jitter * ($urandom_range(2000, 0) / 1000.0 - 1.0) - $realtime);
       rclk = ~rclk;
-      edge_time += 5.0;
+      edge_time += 5.0 + rclk_delay;
+      rclk_delay = 0.0;
     end
   end
 
@@ -2034,6 +2036,129 @@ module masan_rpe_tb;
     end
   endtask
 
+  // ARM IN THE CYCLE AFTER A RUN'S END
+  // The write responses of a stopped record are held and then let go so that the last one is taken a set number of
+  // mclk cycles after the rclk fall that sets up the next arm. The last offset at which that arm is taken puts it in
+  // the cycle after the run's end, since a write in the cycle of the end is ignored. Each 1 ns stretch of rclk then
+  // moves the arm by one mclk cycle against cclk and nclk. Five of them cover every phase of nclk, whose edges repeat
+  // against mclk every 5 ns, and cclk drifts slowly against that pattern.
+  localparam int ARM_IGNORED = 0;
+  localparam int ARM_TAKEN = 1;
+  localparam int ARM_STUCK = 2;
+
+  int arm_offset = 26;                    // mclk cycles from the setup of the arm to the last write response
+
+  task automatic record_for_next_arm(input bit reset);
+    if (reset) begin
+      start_soc();
+    end
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.3);
+  endtask
+
+  task automatic arm_at_run_end(input int offset, input string name, output int outcome);
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    int waiting;
+
+    axi.b_held = 1;
+    request_stop();
+    // Every domain has written its STOP when the starts fall, ahead of the next arm.
+    #300.0;
+    restart_models();
+    waiting = axi.responses.size();
+    axi.clear_counts();
+    // The access sets up at the next fall of rclk and raises reg_req at the one after.
+    @(posedge rclk);
+    fork
+      reg_write(REG_CTRL, CTRL_REC_ARM);
+      begin
+        @(negedge rclk);
+        repeat (offset - waiting) @(posedge mclk);
+        @(negedge mclk);
+        axi.b_held = 0;
+      end
+    join
+    reg_read(REG_CTRL, ctrl);
+    reg_read(REG_STATUS, status);
+
+    $display("%s: %0d responses held, CTRL %h, STATUS %h after the arm", name, waiting, ctrl, status);
+    if (ctrl[1:0] == 2'b00) begin
+      outcome = ARM_IGNORED;
+    end else if (status[5:0] == '0) begin
+      outcome = ARM_TAKEN;
+    end else begin
+      fail($sformatf("%s: CTRL %h, STATUS %h before the starts, so the stopped record has not ended or a domain %s",
+                     name, ctrl, status, "did not take the arm"));
+      outcome = ARM_STUCK;
+      return;
+    end
+    // A taken arm starts new counts, so the counters are not read here.
+    read_recorded_len();
+    for (int d = 0; d < 3; d++) begin
+      check_record(d, KIND_STOP, 0, '0);
+    end
+    if (outcome == ARM_IGNORED) begin
+      return;
+    end
+
+    // EVERY DOMAIN TAKES PART
+    begin_run(MODE_RECORD);
+    launch_in_order(0, 1, 2, 1.3);
+    #100.0;
+    reg_read(REG_STATUS, status);
+    if (status[2:0] != 3'b111) begin
+      fail($sformatf("%s: STATUS %h after the starts, RUNNING reads %b, expected 111", name, status, status[2:0]));
+    end
+  endtask
+
+  task automatic arm_after_end_case();
+    int outcome;
+    int shift;
+    int tries;
+    bit bracketed;
+    bit ignored_before;
+    string name;
+
+    start_soc();
+    set_all_traffic(32'hA4E1, 13, 13, 1.0e9);
+    record_for_next_arm(0);
+    shift = 0;
+    bracketed = 0;
+    ignored_before = 0;
+    for (tries = 0; tries < 16 && shift < 5; tries++) begin
+      #400.0;
+      name = $sformatf("arm with the last response %0d mclk cycles after its setup, rclk moved %0d ns", arm_offset,
+                       shift);
+      arm_at_run_end(arm_offset, name, outcome);
+      if (outcome == ARM_STUCK) begin
+        record_for_next_arm(1);
+      end else if (outcome == ARM_IGNORED) begin
+        if (bracketed) begin
+          fail($sformatf("%s: the arm was ignored, it was taken at this offset before", name));
+        end
+        ignored_before = 1;
+        arm_offset--;
+        record_for_next_arm(0);
+      end else if (!bracketed && !ignored_before) begin
+        // Taken, so the end may come later still.
+        arm_offset++;
+      end else begin
+        bracketed = 1;
+        shift++;
+        rclk_delay = 1.0;
+      end
+    end
+    if (!bracketed || shift < 5) begin
+      fail($sformatf("arm after a run's end: %0d phases reached in %0d tries, expected 5", shift, tries));
+    end
+    request_stop();
+    wait_disarmed(5000.0, "record armed in the cycle after a run's end");
+    read_recorded_len();
+    check_all_records("record armed in the cycle after a run's end");
+  endtask
+
   task automatic test_record();
     logic [31:0] status;
     register_check();
@@ -2752,6 +2877,7 @@ module masan_rpe_tb;
     end
     $display("CASE 3 %s: events recorded on cycle 1 were matched on cycle 1 of replay",
              cycle_one && on_time && all_errors() == errors_before ? "PASS" : "FAIL");
+    arm_after_end_case();
   endtask
 
   // Markers that no record holds between START_HI and its closing marker: a PAD, unused kinds and a second

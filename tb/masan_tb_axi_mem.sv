@@ -45,6 +45,7 @@ module masan_tb_axi_mem (
   int          r_error_id = -1;
   int          r_error_burst = -1;
   bit          writes_allowed = 1;        // low in replay, which must not write
+  bit          b_held = 0;                // write responses wait, every other channel runs on
 
   // RESULTS
   int          errors = 0;
@@ -406,7 +407,7 @@ module masan_tb_axi_mem (
       arready <= !in_gap() && chance(ready_probability);
 
       // WRITE RESPONSE, RANDOM ORDER BETWEEN IDS
-      if (!b_pending && !in_gap()) begin
+      if (!b_pending && !in_gap() && !b_held) begin
         choices.delete();
         for (int d = 0; d < 3; d++) begin
           index = first_response(d);
