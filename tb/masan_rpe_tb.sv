@@ -1952,10 +1952,9 @@ module masan_rpe_tb;
     string name;
 
     name = $sformatf("record with a segment of one burst for the %s domain", domain_name(d));
-    start_soc();
     seg_size = '{10, 10, 10};
     seg_size[d] = 1;
-    write_config(0);
+    start_soc();
     set_all_traffic(32'h5E60 + 32'(d), 13, 13, 1.0e9);
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
