@@ -16,6 +16,7 @@ module masan_rpe_tb;
   real mclk_period = 1.0;
   real period [3] = '{0.8333, 1.25, 1.0};
   real jitter = 0.004;
+  real rclk_delay = 0.0;                  // added once to the next rclk edge
 
   initial begin
     real edge_time;
@@ -55,7 +56,8 @@ module masan_rpe_tb;
     forever begin
       #(edge_time + jitter * ($urandom_range(2000, 0) / 1000.0 - 1.0) - $realtime);
       rclk = ~rclk;
-      edge_time += 5.0;
+      edge_time += 5.0 + rclk_delay;
+      rclk_delay = 0.0;
     end
   end
 
@@ -1944,6 +1946,212 @@ module masan_rpe_tb;
     end
   endtask
 
+  // SEGMENTS OF ONE BURST
+  // A segment of one burst holds exactly the 16 pairs of a spill, so it must spill each time it is full.
+  task automatic one_burst_segment(input int d);
+    string name;
+
+    name = $sformatf("record with a segment of one burst for the %s domain", domain_name(d));
+    seg_size = '{10, 10, 10};
+    seg_size[d] = 1;
+    start_soc();
+    set_all_traffic(32'h5E60 + 32'(d), 13, 13, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.9);
+    #4000.0;
+    request_stop();
+    wait_disarmed(3000.0, name);
+    read_recorded_len();
+    check_all_records(name);
+    if (recorded_len[d] < 4) begin
+      fail($sformatf("%s: RECORDED_LEN %0d, the segment did not refill", name, recorded_len[d]));
+    end
+    seg_size = '{12, 10, 10};
+  endtask
+
+  // COUNTERS AFTER A RESET OF ONE DOMAIN
+  // EVENTS and STALLS keep the counts of the run up to the reset. In record, EVENTS lies between the event words in
+  // DRAM and those of every domain cycle before the reset. The counts cross into mclk with some delay, so the least
+  // count leaves out the last 16 domain cycles before the reset, and the most adds the three decisions that were
+  // still in the output registers.
+  task automatic check_reset_counters(input int d, input realtime reset_at, input bit replay);
+    logic [31:0] events;
+    logic [31:0] stalls;
+    realtime settled;
+    int events_least;
+    int events_most;
+    int stalls_least;
+    int stalls_most;
+    string name;
+
+    name = $sformatf("%s with the %s domain reset alone", replay ? "replay" : "record", domain_name(d));
+    fetch(d, 0);
+    settled = reset_at - 16.0 * period[d];
+    events_least = 0;
+    events_most = 0;
+    stalls_least = 0;
+    stalls_most = 3;
+
+    // EVENTS
+    if (replay) begin
+      for (int k = 0; k < log_time.size(); k++) begin
+        if (log_match[k] && log_force[k] && !log_stall[k] && log_time[k] < reset_at) begin
+          events_most++;
+          events_least += int'(log_time[k] < settled);
+        end
+      end
+      events_most += 3;
+    end else begin
+      events_least = count_type(d, 1);
+      for (int j = 0; j < ref_type.size(); j++) begin
+        if (ref_type[j] == 1 && log_time[ref_clock[j]] < reset_at) begin
+          events_most++;
+        end
+      end
+    end
+
+    // STALLS
+    for (int k = 0; k < log_stall.size(); k++) begin
+      if (log_stall[k]) begin
+        stalls_most++;
+        if (log_time[k] < settled && (log_force[k] || !replay)) begin
+          stalls_least++;
+        end
+      end
+    end
+
+    reg_read(REG_EVENTS + 10'(d), events);
+    reg_read(REG_STALLS + 10'(d), stalls);
+    $display("%s: EVENTS %0d, expected %0d to %0d, STALLS %0d, expected %0d to %0d", name, events, events_least,
+             events_most, stalls, stalls_least, stalls_most);
+    if (int'(events) < events_least || int'(events) > events_most) begin
+      fail($sformatf("%s: EVENTS reads %0d, the run up to the reset gives %0d to %0d", name, events, events_least,
+                     events_most));
+    end
+    if (int'(stalls) < stalls_least || int'(stalls) > stalls_most) begin
+      fail($sformatf("%s: STALLS reads %0d, the run up to the reset gives %0d to %0d", name, stalls, stalls_least,
+                     stalls_most));
+    end
+  endtask
+
+  // ARM IN THE CYCLE AFTER A RUN'S END
+  // The write responses of a stopped record are held and then let go so that the last one is taken a set number of
+  // mclk cycles after the rclk fall that sets up the next arm. The last offset at which that arm is taken puts it in
+  // the cycle after the run's end, since a write in the cycle of the end is ignored. Each 1 ns stretch of rclk then
+  // moves the arm by one mclk cycle against cclk and nclk. Five of them cover every phase of nclk, whose edges repeat
+  // against mclk every 5 ns, and cclk drifts slowly against that pattern.
+  localparam int ARM_IGNORED = 0;
+  localparam int ARM_TAKEN = 1;
+  localparam int ARM_STUCK = 2;
+
+  int arm_offset = 26;                    // mclk cycles from the setup of the arm to the last write response
+
+  task automatic record_for_next_arm(input bit reset);
+    if (reset) begin
+      start_soc();
+    end
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.3);
+  endtask
+
+  task automatic arm_at_run_end(input int offset, input string name, output int outcome);
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    int waiting;
+
+    axi.b_held = 1;
+    request_stop();
+    // Every domain has written its STOP when the starts fall, ahead of the next arm.
+    #300.0;
+    restart_models();
+    waiting = axi.responses.size();
+    axi.clear_counts();
+    // The access sets up at the next fall of rclk and raises reg_req at the one after.
+    @(posedge rclk);
+    fork
+      reg_write(REG_CTRL, CTRL_REC_ARM);
+      begin
+        @(negedge rclk);
+        repeat (offset - waiting) @(posedge mclk);
+        @(negedge mclk);
+        axi.b_held = 0;
+      end
+    join
+    reg_read(REG_CTRL, ctrl);
+    reg_read(REG_STATUS, status);
+
+    $display("%s: %0d responses held, CTRL %h, STATUS %h after the arm", name, waiting, ctrl, status);
+    if (ctrl[1:0] == 2'b00) begin
+      outcome = ARM_IGNORED;
+    end else if (status[5:0] == '0) begin
+      outcome = ARM_TAKEN;
+    end else begin
+      fail($sformatf("%s: CTRL %h, STATUS %h before the starts, so the stopped record has not ended or a domain %s",
+                     name, ctrl, status, "did not take the arm"));
+      outcome = ARM_STUCK;
+      return;
+    end
+    // A taken arm starts new counts, so the counters are not read here.
+    read_recorded_len();
+    for (int d = 0; d < 3; d++) begin
+      check_record(d, KIND_STOP, 0, '0);
+    end
+    if (outcome == ARM_IGNORED) begin
+      return;
+    end
+
+    // EVERY DOMAIN TAKES PART
+    begin_run(MODE_RECORD);
+    launch_in_order(0, 1, 2, 1.3);
+    #100.0;
+    reg_read(REG_STATUS, status);
+    if (status[2:0] != 3'b111) begin
+      fail($sformatf("%s: STATUS %h after the starts, RUNNING reads %b, expected 111", name, status, status[2:0]));
+    end
+  endtask
+
+  task automatic arm_after_end_case();
+    int outcome;
+    int shift;
+    int tries;
+    bit ignored_before;
+    string name;
+
+    start_soc();
+    set_all_traffic(32'hA4E1, 13, 13, 1.0e9);
+    record_for_next_arm(0);
+    shift = 0;
+    ignored_before = 0;
+    for (tries = 0; tries < 16 && shift < 5; tries++) begin
+      #400.0;
+      name = $sformatf("arm with the last response %0d mclk cycles after its setup, rclk moved %0d ns", arm_offset,
+                       shift);
+      arm_at_run_end(arm_offset, name, outcome);
+      if (outcome == ARM_STUCK) begin
+        record_for_next_arm(1);
+      end else if (outcome == ARM_IGNORED) begin
+        ignored_before = 1;
+        arm_offset--;
+        record_for_next_arm(0);
+      end else if (!ignored_before) begin
+        // Taken, so the end may come later still.
+        arm_offset++;
+      end else begin
+        shift++;
+        rclk_delay = 1.0;
+      end
+    end
+    if (shift < 5) begin
+      fail($sformatf("arm after a run's end: %0d phases reached in %0d tries, expected 5", shift, tries));
+    end
+    request_stop();
+    wait_disarmed(5000.0, "record armed in the cycle after a run's end");
+    read_recorded_len();
+    check_all_records("record armed in the cycle after a run's end");
+  endtask
+
   task automatic test_record();
     logic [31:0] status;
     register_check();
@@ -1990,6 +2198,10 @@ module masan_rpe_tb;
     check_fault_reads();
     for (int d = 0; d < 3; d++) begin
       set_freeze(d, 0);
+    end
+
+    for (int d = 0; d < 3; d++) begin
+      one_burst_segment(d);
     end
   endtask
 
@@ -2333,6 +2545,7 @@ module masan_rpe_tb;
         for (int d = 0; d < 3; d++) begin
           check_record(d, d == which ? CLOSE_NONE : KIND_STOP, 0, '0);
         end
+        check_reset_counters(which, reset_at, 0);
         reg_read(REG_STATUS, status);
         if (!status[26 + which] || status[3 + which] == 1'b0 && status[which]) begin
           fail($sformatf("STATUS %h after domain %0d reset in record", status, which));
@@ -2506,6 +2719,7 @@ module masan_rpe_tb;
         for (int d = 0; d < 3; d++) begin
           check_replay_end_after(d, reset_at, d == which ? reset_at : arrival);
         end
+        check_reset_counters(which, reset_at, 1);
         check_replay_status(status, which, CAUSE_RESET);
         if (!status[26 + which]) begin
           fail($sformatf("STATUS %h: DOMAIN_RESET of domain %0d not set", status, which));
@@ -2656,6 +2870,7 @@ module masan_rpe_tb;
     end
     $display("CASE 3 %s: events recorded on cycle 1 were matched on cycle 1 of replay",
              cycle_one && on_time && all_errors() == errors_before ? "PASS" : "FAIL");
+    arm_after_end_case();
   endtask
 
   // Markers that no record holds between START_HI and its closing marker: a PAD, unused kinds and a second
