@@ -169,8 +169,8 @@ not here.
        then stalled in record, or drops events, in a gap that the ring as a
        whole could absorb.
      - low
-     - Segments default to 384, 320 and 320 words, each covering a 300-cycle
-       gap at one event a cycle.
+     - Segments default to 384, 320 and 320 words. A 320-word segment
+       covers a DRAM gap of about 280 ``mclk`` cycles at one word a cycle.
      - bench run ``workload``, result in the run records
    * - L7
      - The kit's models OR a write into the old word, so a second lap of the

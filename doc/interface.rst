@@ -459,7 +459,9 @@ STOP marker is written. Replay ends at that marker (see End of replay).
 Stop and errors
 ~~~~~~~~~~~~~~~
 
-A write of ``CTRL.STOP`` stops every running domain. Each writes STOP on
+A write of ``CTRL.STOP`` stops every running domain. It also ends an armed
+domain that has not started, which then writes nothing. Each running domain
+writes STOP on
 the first domain cycle on which the request is seen, then PAD words to the
 end of its burst, and its record ends. ``RECORDED_LEN`` of the domain then
 holds the number of bursts written.
@@ -467,7 +469,8 @@ holds the number of bursts written.
 An AXI4 error response on B stops the domain of its ID with an ERROR
 marker and sets ``STATUS.AXI_ERR``. A region is full when one burst of it is
 left. The domain then writes ERROR with bit 0 into that last burst and sets
-``STATUS.REGION_FULL``. After an error the closing marker may not reach
+``STATUS.REGION_FULL``. The ERROR marker has delta 0. It is the first word
+of the last burst, or follows START_HI in a region of one burst. After an error the closing marker may not reach
 DRAM, and ``RECORDED_LEN`` counts the bursts that were written.
 
 Replay
@@ -547,7 +550,9 @@ outputs are low from the first edge of its reset. Replay is exact up to the
 first break and ends cleanly there.
 
 A double-bit error ends replay when the damaged word becomes the next word
-to apply, so every word before it is applied on its recorded cycle. A word
+to apply, so every word before it is applied on its recorded cycle. A
+double-bit error in START_LO, START_HI or the word after them ends replay
+as soon as the scheduler takes it, without waiting for the start edge. A word
 whose check bits are clean but whose tag names another domain is treated
 as a double-bit error (END_CAUSE 3). A write of ``CTRL.STOP`` during replay
 ends replay in all domains with END_DOMAIN 0 and END_CAUSE 0. When two
@@ -656,22 +661,22 @@ Addresses are word addresses. ``d`` is the domain number.
      - SEG_SIZE
      - RW
      - 12, 10, 10
-     - ring segment in 32-word bursts (bits 5:0)
+     - ring segment in 32-word bursts (bits 5:0). A domain whose SEG_SIZE is 0 must not be started.
    * - 0x020 + d
      - WATERMARK
      - RW
      - 16
-     - record stall threshold in free entries (bits 6:0)
+     - record stall threshold in free entries (bits 6:0), 15 to 63 for cpu and noc, 15 to 23 for mem
    * - 0x024 + d
      - EVENTS
      - RO
      - 0
-     - event words of the domain written in record or matched in replay, in the current or last run (pre-advance, quiet and marker words are not counted)
+     - event words of the domain written in record or matched in replay, in the current or last run (pre-advance, quiet and marker words are not counted). After an error stop, EVENTS can exceed the event words in DRAM by those still queued.
    * - 0x028 + d
      - STALLS
      - RO
      - 0
-     - stalled domain cycles in the current or last run
+     - stalled domain cycles in the current or last run. In record, stalled cycles after the domain cycle that sees the stop are not counted.
 
 STATUS bits:
 
@@ -695,7 +700,7 @@ STATUS bits:
      - domain that ended replay
    * - 11:9
      - END_CAUSE
-     - 0 STOP, 1 OVERFLOW, 2 ERROR marker, 3 double-bit error, 4 domain reset, 5 error response on R (domain of ``axi_rid``), 6 end of data
+     - 0 STOP, 1 OVERFLOW, 2 ERROR marker, 3 double-bit error, 4 domain reset, 5 error response on R (domain of ``axi_rid``), 6 end of data (an ERROR marker with payload bit 2, added or stored)
    * - 16
      - AXI_ERR
      - sticky, an error response on B or R
@@ -721,7 +726,8 @@ STATUS bits:
      - CONFIG_ERR
      - sticky, an arm was refused because the segments add up to more than 32 bursts
 
-Writing 1 to a sticky bit clears it. Bits 15:0 are read-only. The segment
+Writing 1 to a sticky bit clears it. Bits 15:0 are read-only. An arm clears
+REPLAY_END, END_DOMAIN and END_CAUSE. The segment
 sizes are summed at full width, so an arm whose three SEG_SIZE values add
 up to more than 32 is refused whatever the sum (up to 189).
 
@@ -759,6 +765,8 @@ Requests that meet
 * A write to CTRL while a run is active (any domain armed or running)
   acts on STOP alone. Its other bits are ignored.
 * A write that sets REC_ARM and REP_ARM together is ignored.
+* While no run is active, a CTRL write with an arm bit and STOP arms, and
+  STOP is ignored.
 * Writes to REGION_BASE, REGION_LEN, RECORDED_LEN, SEG_SIZE and WATERMARK
   while a run is active are ignored. They are acknowledged as usual.
 * When the last domain ends, the hardware clears REC_ARM and REP_ARM and

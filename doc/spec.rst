@@ -418,8 +418,8 @@ word behind words of a domain that is itself stalled waiting for the starved
 one.
 
 The segments default to 384, 320 and 320 words (``SEG_SIZE`` 12, 10 and 10
-bursts). Each must cover a DRAM gap of about 300 ``mclk`` cycles, the order
-of a refresh, while its domain makes up to one word a cycle. After the gap,
+bursts). A 320-word segment covers a DRAM gap of about 280 ``mclk``
+cycles, the order of a refresh, at one word a cycle. After the gap,
 spill and fill gain one word a cycle on the event rate, so a 300-word
 backlog clears in about 300 cycles. The cpu segment is the largest because
 ``cclk`` is the fastest domain.
