@@ -74,7 +74,7 @@ reason = "the registered status flags return to the cpu and noc domains as the s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.domain_config"]
-reason = "configuration bits into cclk and nclk; writes are ignored while a run is active, so the bits are static whenever a domain uses them"
+reason = "control levels into cclk and nclk, each into a two-flop masan_sync; the watermark, drop and replay-mode bits change only while no run is active; the arm, stop, kill and replay-end levels change in a run and are taken as levels, so in this release a domain can step over the one-cycle low of the arm level when an arm follows a run's end in the next mclk cycle (the RTL after release 1.2 holds such an arm until the domain has seen the disarm)"
 
 [[crossing]]
 scheme = "reset"
