@@ -56,6 +56,7 @@ module masan_scheduler #(
     logic                 is_event;
     logic                 is_pre;
     logic                 is_end;
+    logic                 is_early;      // closing marker ahead of START_HI
     logic [2:0]           cause;
   } entry_t;
 
@@ -204,9 +205,11 @@ module masan_scheduler #(
   assign entry_word = !entry_bad && !entry_marker;
   assign entry_delta = entry_data[17:2];
 
-  // Before START_HI only an uncorrectable word is queued, to end the replay. A word decoded before a drain
+  // Before START_HI only an uncorrectable word or a closing marker is queued. The first ends the replay at once,
+  // the second at the start edge whatever its delta, so a region without START words still ends on its
+  // end-of-data marker while a domain that is never started takes no part. A word decoded before a drain
   // began can still be queued, but it sits behind the end of the replay and is never reached.
-  assign enqueue = entry_valid && (entry_bad || (start_hi_seen && (entry_word || entry_close)));
+  assign enqueue = entry_valid && (entry_bad || entry_close || (start_hi_seen && entry_word));
 
   always_comb begin
     entry_new.advance = entry_data[18 +: STEP_BITS];
@@ -217,6 +220,7 @@ module masan_scheduler #(
     entry_new.is_event = entry_word && !entry_data[54] && !entry_data[56];
     entry_new.is_pre = entry_word && entry_data[54];
     entry_new.is_end = entry_bad || entry_close;
+    entry_new.is_early = !start_hi_seen;
     if (entry_bad) begin
       entry_new.cause = CAUSE_BAD;
     end else if (entry_kind == 4'd3) begin
@@ -343,11 +347,12 @@ module masan_scheduler #(
   logic                  head_event;
   logic                  head_pre;
   logic                  head_end;
+  logic                  head_early;
   logic [2:0]            head_cause;
   logic [FORCE_BITS-1:0] head_target;
   logic [LANES-1:0]      head_moving;    // lanes that the head word moves
-  logic                  last_pre;       // the last word applied was a pre-advance word
-  logic                  after_pre;
+  logic                  count_open;     // no cycle given since the last word applied, or none applied yet
+  logic                  load_open;
   logic                  ready_q;        // head_target has passed no live pointer
   logic                  start_ready_q;  // the START pointers have passed no live pointer
   logic                  apply;
@@ -359,6 +364,7 @@ module masan_scheduler #(
   logic [FORCE_BITS-1:0] forced_plus_next;
   logic                  started;
   logic                  waiting;        // start edge seen, cycle 0 not yet given
+  logic                  opening;        // this decision is for cycle 0
   logic                  halted;
   logic                  end_due;
   logic                  decide_stall;
@@ -442,9 +448,10 @@ module masan_scheduler #(
     end
   end
 
-  // A word after a pre-advance word counts from the cycle that word was inserted ahead of, which has not
-  // passed yet. After any other word the count starts on the following cycle.
-  assign after_pre = head_valid ? head_pre : last_pre;
+  // The first word after START and a word after a pre-advance word count from a cycle that has not been
+  // given yet (cycle 0, or the cycle the pre-advance word was inserted ahead of). After any other word the
+  // count starts on the following cycle.
+  assign load_open = head_valid ? head_pre : count_open;
 
   masan_clock_gate u_head_gate (
     .clk     (clk),
@@ -457,6 +464,7 @@ module masan_scheduler #(
     head_event <= next_entry.is_event;
     head_pre <= next_entry.is_pre;
     head_end <= next_entry.is_end;
+    head_early <= next_entry.is_early;
     head_cause <= next_entry.cause;
     head_target <= head_valid ? next_target : forced_plus_next;
     head_moving <= moved_lanes(next_entry.advance);
@@ -464,9 +472,9 @@ module masan_scheduler #(
 
   always_ff @(posedge clk) begin
     if (head_take) begin
-      head_count <= after_pre ? next_entry.delta : next_count;
-      head_zero <= after_pre ? next_entry.delta_zero : (next_entry.delta_zero || next_entry.delta_one);
-      head_one <= after_pre ? next_entry.delta_one : next_entry.delta_two;
+      head_count <= load_open ? next_entry.delta : next_count;
+      head_zero <= load_open ? next_entry.delta_zero : (next_entry.delta_zero || next_entry.delta_one);
+      head_one <= load_open ? next_entry.delta_one : next_entry.delta_two;
     end else if (count_step) begin
       head_count <= head_count - 16'd1;
       head_zero <= head_one;
@@ -477,7 +485,7 @@ module masan_scheduler #(
   always_ff @(posedge clk) begin
     if (!rst_n || !rep_arm) begin
       head_valid <= 1'b0;
-      last_pre <= 1'b0;
+      count_open <= 1'b1;
     end else begin
       if (head_take) begin
         head_valid <= 1'b1;
@@ -485,44 +493,35 @@ module masan_scheduler #(
         head_valid <= 1'b0;
       end
       if (apply) begin
-        last_pre <= head_pre;
+        count_open <= head_pre;
       end
     end
   end
 
   // READINESS
   // Checked one word ahead against the live pointers of the previous cycle, which only errs towards a stall.
-  // The operands are chosen by the started flop alone, so the decision meets the compares only in the last
-  // mux. Before the start the compares take the START pointers and the head word, after it the head word and
-  // the word after it.
-  logic [FORCE_BITS-1:0] first_target;
-  logic [LANES-1:0]      first_moving;
-  logic                  first_passed;
-  logic [FORCE_BITS-1:0] second_target;
-  logic [LANES-1:0]      second_moving;
-  logic                  second_passed;
+  // Each compare has fixed operands, so the decision meets them only in the last mux. Cycle 0 can apply a
+  // word, and then needs the START pointers, the head word and the word after it in one cycle.
+  logic start_passed;
+  logic head_passed;
+  logic next_passed;
 
-  assign first_target = started ? head_target : forced;
-  assign first_moving = started ? head_moving : '1;
-  assign second_target = started ? next_target : head_target;
-  assign second_moving = started ? moved_lanes(next_entry.advance) : head_moving;
-  assign first_passed = none_passed(first_target, live_ptr, first_moving);
-  assign second_passed = none_passed(second_target, live_ptr, second_moving);
+  assign start_passed = none_passed(forced, live_ptr, '1);
+  assign head_passed = none_passed(head_target, live_ptr, head_moving);
+  assign next_passed = none_passed(next_target, live_ptr, moved_lanes(next_entry.advance));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       start_ready_q <= 1'b0;
     end else begin
-      start_ready_q <= first_passed;
+      start_ready_q <= start_passed;
       if (head_take && !head_valid) begin
         ready_q <= 1'b0;
       end else if (apply) begin
-        ready_q <= next_valid && second_passed;
-      end else if (started) begin
-        ready_q <= first_passed;
+        ready_q <= next_valid && next_passed;
       end else begin
-        ready_q <= second_passed;
+        ready_q <= head_passed;
       end
     end
   end
@@ -555,9 +554,12 @@ module masan_scheduler #(
   // DECISION
 
   assign halted = !rep_arm || ended_q || replay_end;
-  assign end_due = head_valid && head_end && (head_cause == CAUSE_BAD || (started && head_zero));
+  assign opening = !started && (start_edge || waiting);
+  assign end_due = head_valid && head_end
+                && (head_cause == CAUSE_BAD || ((head_early || head_zero) && (started || opening)));
 
-  // A pre-advance word is applied in a stalled cycle of its own, every other word on a domain cycle
+  // Cycle 0 waits for the first word after START, because a word with delta 0 is applied in cycle 0 itself.
+  // A pre-advance word is applied in a stalled cycle of its own, every other word on a domain cycle.
   always_comb begin
     decide_stall = 1'b0;
     decide_enable = 1'b0;
@@ -572,10 +574,19 @@ module masan_scheduler #(
       decide_stall = 1'b0;
     end else if (end_due) begin
       end_now = 1'b1;
-    end else if (!started && (start_edge || waiting)) begin
-      if (start_hi_seen && start_ready_q) begin
+    end else if (opening) begin
+      if (!head_valid || !start_ready_q) begin
+        decide_stall = 1'b1;
+      end else if (!head_zero) begin
         start_now = 1'b1;
+        count_step = 1'b1;
         decide_enable = 1'b1;
+      end else if (ready_q) begin
+        start_now = 1'b1;
+        apply = 1'b1;
+        decide_stall = head_pre;
+        decide_enable = 1'b1;
+        decide_match = head_event;
       end else begin
         decide_stall = 1'b1;
       end
