@@ -80,7 +80,9 @@ queues.
 The arm reaches every domain before ``reg_ack`` of the arm write rises,
 because the acknowledge is sent only after the CTRL write has taken effect
 and its crossing into ``rclk`` is slower than the arm's crossing into any
-domain. Start must be low when the arm write is acknowledged, and the SoC
+domain. An arm written just after a run's end is held from the cpu and noc
+domains until each has seen that end, and still reaches them within about
+16 ns, before the acknowledge. Start must be low when the arm write is acknowledged, and the SoC
 raises it only after that acknowledge. Start then stays high until the run
 ends, and is low again before the next arm.
 
@@ -414,6 +416,10 @@ Record stall
 
 In record, the assembler requests a stall while its record FIFO (for mem,
 its skid buffer) has no more free entries than ``WATERMARK`` of the domain.
+Once a stalled cycle has seen more than ``WATERMARK`` free entries, the free
+count no longer holds that stall, which ends as described below. If the
+count is then still at or below the watermark, a new stall follows after two
+domain cycles.
 The watermark covers the words still in the tap-to-push pipeline and the
 three output registers when the stall takes effect, and six pre-advance
 words.
@@ -487,7 +493,9 @@ errors at its entry and holds ``SCHED_DEPTH`` (4) words ahead.
 
 At the start edge the scheduler loads its forced pointers from START_LO and
 START_HI. ``force_en`` is high for every lane of the domain from cycle 0
-until replay ends. Every word is taken at its delta from the previous one.
+until replay ends. Every word is taken at its delta from the previous one,
+and the first word after START_HI from cycle 0, so a word of delta 0 is
+applied in cycle 0.
 An event word is applied on its domain cycle. In that cycle ``force_ptr`` of
 each lane moves on by its advance (in Gray code) and ``match`` is high. A
 pre-advance word is applied in a stalled cycle of its own, inserted ahead of
@@ -502,11 +510,14 @@ absent. A PAD, a second START_LO or START_HI, or a marker of an unused kind
 (6 to 15) is dropped at the scheduler's entry with its delta, domain field
 and payload. It forces nothing, leaves ``match`` low, is not counted in
 ``EVENTS`` and sets no ``STATUS`` bit of its own. The next word takes its
-delta from the word before the dropped marker.
+delta from the word before the dropped marker. A closing marker before
+START_HI ends replay at the domain's start edge, whatever its delta. Event
+and other words before START_HI are dropped.
 
 The scheduler stalls the domain:
 
-* while the next event word is not yet in the scheduler,
+* while the next word is not yet in the scheduler (cycle 0 also waits for
+  the first word after START_HI),
 * while applying the next word would move a forced pointer past the live
   pointer of the same lane, because the entry or free slot is not there
   yet. Only the lanes that the word moves (advance not 0) are checked. In
@@ -530,11 +541,15 @@ End of replay
 
 After the last of the ``RECORDED_LEN`` bursts of a domain, the ring
 steering adds one ERROR marker with payload bit 2 (end of data) and delta 1,
-so a record that lost its closing marker still ends. An error response on
+so a record that lost its closing marker still ends. A started domain
+whose region holds no START words (RECORDED_LEN 0, for example) ends replay
+at its start edge with END_CAUSE 6. A domain that is not started in replay
+takes no part. An error response on
 R ends replay too. The beats of that burst from the error on are
 discarded.
 
-When any domain reaches a STOP, OVERFLOW or ERROR marker at its delta, or
+When any domain reaches a STOP, OVERFLOW or ERROR marker at its delta (at
+its start edge for a marker ahead of START_HI), or
 finds a double-bit error, or is reset alone, or an error response arrives
 on R, replay ends in all domains. Every ``force_en``, ``match`` and
 ``stall`` falls within eight cycles of its domain, and ``STATUS`` records
@@ -580,7 +595,8 @@ transfer while the logic behind it is in reset.
        from the first ``cclk`` edge of the reset on. The cpu domain's
        record or replay ends. In record no closing marker is written for
        it and ``STATUS.DOMAIN_RESET`` is set. In replay, replay ends in all
-       domains. The cpu domain takes part again only after the next arm.
+       domains. EVENTS and STALLS keep the counts of the run. The cpu
+       domain takes part again only after the next arm.
    * - ``nrst_n``
      - The same for the noc domain.
    * - ``mrst_n``
@@ -651,7 +667,7 @@ Addresses are word addresses. ``d`` is the domain number.
      - REGION_LEN
      - RW
      - 4096
-     - bursts in the region (bits 19:0)
+     - bursts in the region (bits 19:0), 0 is taken as 1
    * - 0x018 + d
      - RECORDED_LEN
      - RW
@@ -671,12 +687,12 @@ Addresses are word addresses. ``d`` is the domain number.
      - EVENTS
      - RO
      - 0
-     - event words of the domain written in record or matched in replay, in the current or last run (pre-advance, quiet and marker words are not counted). After an error stop, EVENTS can exceed the event words in DRAM by those still queued.
+     - event words of the domain written in record or matched in replay, in the current or last run (pre-advance, quiet and marker words are not counted). After an error stop, EVENTS can exceed the event words in DRAM by those still queued. A reset of the domain alone keeps the count, which then includes the event words that the reset removed from the record FIFO.
    * - 0x028 + d
      - STALLS
      - RO
      - 0
-     - stalled domain cycles in the current or last run. In record, stalled cycles after the domain cycle that sees the stop are not counted.
+     - stalled domain cycles in the current or last run. In record, stalled cycles after the domain cycle that sees the stop are not counted. A reset of the domain alone keeps the count.
 
 STATUS bits:
 
@@ -771,7 +787,10 @@ Requests that meet
   while a run is active are ignored. They are acknowledged as usual.
 * When the last domain ends, the hardware clears REC_ARM and REP_ARM and
   loads RECORDED_LEN in the same cycle. A register write in that cycle to
-  CTRL or RECORDED_LEN is ignored.
+  CTRL or RECORDED_LEN is ignored. A CTRL write that arms in a later cycle
+  takes effect at once, and CTRL reads the new arm. The arm reaches the cpu
+  and noc domains up to 11 ``mclk`` cycles later, once each has seen the
+  end of the last run.
 * A W1C write to STATUS in the cycle in which the hardware sets the same
   bit leaves it set.
 

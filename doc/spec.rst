@@ -225,7 +225,10 @@ against a merge that takes at most one a ns. The source of a domain must
 therefore be able to stop the domain. The assembler requests a stall while
 its record FIFO (for mem, its skid buffer) has no more free entries than
 ``WATERMARK``. A stalled cycle is not a domain cycle, so the cycle count and
-the lane references stand still in it.
+the lane references stand still in it. Once a stalled cycle has seen more
+entries free, only the lanes' pending movement holds that stall, because a
+source that drains slowly would otherwise keep it with a pre-advance word
+for each lane that reaches 4.
 
 The watermark must hold every word that can still arrive once the free count
 has crossed it. We count them from the RTL pipeline:
@@ -389,8 +392,10 @@ when any domain meets one of these:
 A record can lose its closing marker, when its domain was reset or an error
 stopped it before the marker reached DRAM. After the last of the
 ``RECORDED_LEN`` bursts of a domain the ring steering therefore adds an
-ERROR marker with the end-of-data bit and delta 1, so every replay ends
-(design review, R8). An error response on R ends replay as well, because a
+ERROR marker with the end-of-data bit and delta 1, so the replay of every
+started domain ends (design review, R8). A closing marker ahead of START_HI,
+such as the end-of-data marker of a region without START words, is reached
+at the start edge. An error response on R ends replay as well, because a
 domain that waited for the lost words would stall for good (design review,
 R7). The beats of that burst from the error on are discarded.
 
@@ -445,7 +450,11 @@ from ``rclk`` or ``mclk`` through synchronizers could land a cycle either way
 in record and in replay, and the forced crossings would move by the
 difference (design review, D6). The arm reaches every domain before
 ``reg_ack`` of the arm write rises, and the SoC raises start only after that
-acknowledge, so no start edge is missed (design review, R9).
+acknowledge, so no start edge is missed (design review, R9). An arm written
+just after a run's end is held from the cpu and noc domains until each link
+has seen that domain's echo low and the arm level low for 11 ``mclk``
+cycles, longer than the round trip to ``nclk`` and back, so no domain steps
+over the end of one run into the next.
 
 Start comes before the domain's first active cycle by the fixed output
 latency, in both modes (design review, R3). With the start edge at clock
@@ -459,7 +468,7 @@ edge E0:
      - replay
    * - E0
      - start sampled high while armed
-     - scheduler loads the START words and decides cycle 0
+     - scheduler decides cycle 0 from the START words and the first word after them
    * - E1, E2
      -
      - decision in the output registers
@@ -1314,4 +1323,5 @@ The scheduler model leaves out:
 The reference model (``model/masan_model.py``) records with STOP or
 OVERFLOW. It does not produce a record closed by ERROR (full region, error
 on B), but its replay ends correctly on an ERROR marker, the end of data, an
-error on R and a reset of one domain alone.
+error on R and a reset of one domain alone. It replays neither a region
+without START words nor a word of delta 0 right after START.
