@@ -447,6 +447,61 @@ work round them as below. Release 1.0 has the same two faults.
        and clear them before the next arm. To detect a later lane fault in
        a run, read the recorded words for the fault flag instead.
 
+Errata of release 1.2
+---------------------
+
+Release 1.3 is a new layout, which mends the faults below. A 1.2 part
+keeps them, and software must work round them as shown. Releases 1.0 and
+1.1 have the same faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - fault on a 1.2 part
+     - failing case
+     - what software does on a 1.2 part
+   * - E3
+     - An arm that takes effect in the ``mclk`` cycle after a run's end can
+       be missed by the cpu or noc domain. The noc domain then never
+       records and the run never ends, or RUNNING lacks the cpu bit.
+     - A record ended by STOP with its last write responses late, and CTRL
+       = REC_ARM written so that it takes effect one cycle after the end.
+     - Read CTRL until both arm bits read 0 before writing the next arm.
+   * - E4
+     - A domain with SEG_SIZE 1 never spills. Its stall stays high, and the
+       record never ends.
+     - SEG_SIZE 1 for one domain, REC_ARM, the starts and STOP.
+     - Give every started domain a SEG_SIZE of 2 or more.
+   * - E5
+     - A stall in record can write more than five pre-advance words, and
+       a stall-mode record whose source fills ends with an OVERFLOW marker
+       of payload 0, with STATUS.OVERFLOW set although DROP is clear.
+     - Every lane moving on 30% of cycles with SEG_SIZE 2, 2 and 28, or a
+       DRAM gap of several hundred cycles during a long mem stall.
+     - None. A record with OVERFLOW set and DROP clear replays exactly up
+       to that marker and holds nothing after it.
+   * - E6
+     - A started domain whose region holds no START words holds its cycle
+       0 in replay until another domain ends replay. A region of one burst
+       records no START words.
+     - RECORDED_LEN 0, REP_ARM and the starts. Or REGION_LEN 1 and a
+       record.
+     - Start in replay only the domains whose RECORDED_LEN is not 0. Give
+       every region a REGION_LEN of 2 or more.
+   * - E7
+     - A reset of the cpu or noc domain alone clears its EVENTS and STALLS.
+     - ``nrst_n`` alone for 100 ns during a record, then STOP: EVENTS[noc]
+       reads 0.
+     - Count the event words in DRAM instead.
+   * - E8
+     - An event word of delta 0 right after START_HI is applied in cycle 1,
+       and every later word of the domain one cycle late.
+     - A region written by other software with an event word on cycle 0.
+     - Records of the block never hold such a word. Other software must
+       not write one.
+
 Hand-off views
 --------------
 
