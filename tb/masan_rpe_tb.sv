@@ -2039,6 +2039,12 @@ module masan_rpe_tb;
       check_replay_end_after(d, stop_request_time, stop_ack_time);
     end
     wait_disarmed(2000.0, "replay stopped by a write");
+
+    // CRAFTED, EMPTY AND ONE-BURST REGIONS
+    cycle_zero_case();
+    empty_region_case(3'b111, "replay of three empty regions");
+    empty_region_case(3'b010, "replay with an empty noc region");
+    one_burst_case();
   endtask
 
   // Record with every queue end moving on every cycle it can, and DRAM refresh gaps. Replay plays the taps
@@ -2135,6 +2141,9 @@ module masan_rpe_tb;
     noc.stagger = 0;
     mem.stagger = 0;
     seg_size[0] = 12;
+
+    // MEM LANES IN TURNS THROUGH A DRAM GAP
+    walk_record("walk record with DRAM gaps", '{2, 28, 2}, '{154, 154, 77}, 1, 1, 5000.0);
   endtask
 
   task automatic test_drop();
@@ -2236,6 +2245,9 @@ module masan_rpe_tb;
     cpu.hold_at.delete();
     noc.hold_at.delete();
     mem.hold_at.delete();
+
+    // PRE-ADVANCE WORDS UNDER A TAP WALK
+    walk_record("walk record", '{2, 2, 28}, '{77, 77, 77}, 0, 0, 3000.0);
   endtask
 
   // RESETS
@@ -2928,6 +2940,298 @@ module masan_rpe_tb;
       end
     end
     axi.r_error_id = -1;
+  endtask
+
+  // RECORD UNDER A TAP WALK
+  // The taps walk by themselves and every queue end stands still. DRAM answers at once. With gaps set,
+  // wready is held low for 200 to 600 cycles each time mem has been stalled for 20 cycles in a row.
+  task automatic walk_record(input string name, input int sizes [3], input int probability [3], input bit turns,
+                             input bit gaps, input real length_ns);
+    logic [31:0] status;
+    bit walking;
+    int stalled_run;
+    int gap_count;
+
+    start_soc();
+    seg_size = sizes;
+    write_config(0);
+    axi.ready_probability = 256;
+    axi.response_delay = 0;
+    set_all_traffic(32'h3A1C, 0, 0, 0.0);
+    cpu.walk_prob = probability[0];
+    noc.walk_prob = probability[1];
+    mem.walk_prob = probability[2];
+    mem.walk_turns = turns;
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(0, 1, 2, 1.3);
+
+    walking = 1;
+    gap_count = 0;
+    fork
+      begin
+        #(length_ns);
+        walking = 0;
+      end
+      begin
+        stalled_run = 0;
+        while (walking) begin
+          @(posedge mclk);
+          stalled_run = mem_stall ? stalled_run + 1 : 0;
+          if (gaps && stalled_run == 20 && axi.wready_hold == 0) begin
+            axi.wready_hold = 200 + $urandom_range(400, 0);
+            gap_count++;
+          end
+        end
+      end
+    join
+
+    request_stop();
+    wait_disarmed(10000.0, name);
+    read_recorded_len();
+    check_all_records(name);
+    reg_read(REG_STATUS, status);
+    if (status[25:23] != '0) begin
+      fail($sformatf("%s: STATUS %h, OVERFLOW set for domains %b with DROP clear", name, status, status[25:23]));
+    end else if (status[29:16] != '0) begin
+      fail($sformatf("%s: STATUS %h, expected no sticky bit", name, status));
+    end
+    $display("%s: %0d, %0d and %0d pre-advance words, %0d DRAM gaps", name, recorded_pre[0], recorded_pre[1],
+             recorded_pre[2], gap_count);
+    if (recorded_pre[0] + recorded_pre[1] + recorded_pre[2] == 0 || (gaps && gap_count == 0)) begin
+      fail($sformatf("%s: no pre-advance word or no DRAM gap, the case was not reached", name));
+    end
+
+    cpu.walk_prob = 0;
+    noc.walk_prob = 0;
+    mem.walk_prob = 0;
+    mem.walk_turns = 0;
+    axi.ready_probability = 224;
+    axi.response_delay = 12;
+    seg_size = '{12, 10, 10};
+    restart_models();
+  endtask
+
+  // REGIONS WRITTEN BY OTHER SOFTWARE
+  // Every lane starts at 17 and the queues stand still at 0, so each live pointer is 15 ahead of START and
+  // no word waits for a tap. The first word after START_HI is an event word of cycle 0.
+  localparam int CRAFT_STOP = 60;
+
+  task automatic craft_region(input int d);
+    int cycles [10] = '{0, 4, 5, 6, 9, 10, 13, 20, 21, 30};
+    int lanes;
+    int pointer [12];
+    int previous;
+    int next;
+    int step;
+    logic [63:0] words [$];
+    logic [56:0] data;
+    logic [29:0] payload;
+    logic [59:0] seen [$];
+    logic [59:0] value;
+    bit events [int];
+    logic [39:0] base;
+
+    lanes = d == 2 ? 8 : 12;
+    for (int i = 0; i < 12; i++) begin
+      pointer[i] = i < lanes ? 17 : 0;
+    end
+
+    // START WORDS
+    payload = '0;
+    for (int i = 0; i < 6; i++) begin
+      payload[5*i +: 5] = 5'(pointer[i]);
+    end
+    words.push_back(secded_encode(marker_word(KIND_START_LO, d, 16'd0, payload)));
+    payload = '0;
+    for (int i = 6; i < 12; i++) begin
+      payload[5*(i-6) +: 5] = 5'(pointer[i]);
+    end
+    words.push_back(secded_encode(marker_word(KIND_START_HI, d, 16'd0, payload)));
+
+    // EVENT WORDS AND THE POINTERS SEEN ON EACH DOMAIN CYCLE
+    previous = 0;
+    next = 0;
+    for (int n = 0; n <= CRAFT_STOP; n++) begin
+      if (next < 10 && cycles[next] == n) begin
+        data = '0;
+        data[1:0] = 2'(d);
+        data[17:2] = 16'(n - previous);
+        for (int i = 0; i < lanes; i++) begin
+          step = (next + i) % 3 == 0 ? 0 : 1;
+          data[18 + 3*i +: 3] = 3'(step);
+          pointer[i] = (pointer[i] + step) & 31;
+        end
+        words.push_back(secded_encode(data));
+        events[n] = 1;
+        previous = n;
+        next++;
+      end
+      value = '0;
+      for (int i = 0; i < lanes; i++) begin
+        value[5*i +: 5] = bin2gray(5'(pointer[i]));
+      end
+      seen.push_back(value);
+    end
+
+    words.push_back(secded_encode(marker_word(KIND_STOP, d, 16'(CRAFT_STOP - previous), '0)));
+    while (words.size() % 32 != 0) begin
+      words.push_back(secded_encode(marker_word(KIND_PAD, d, 16'd0, '0)));
+    end
+    base = {region_base[d], 8'h00};
+    for (int j = 0; j < words.size(); j += 2) begin
+      axi.dram[base[39:4] + 36'(j / 2)] = {words[j + 1], words[j]};
+    end
+    recorded_len[d] = words.size() / 32;
+    close_cycle[d] = CRAFT_STOP;
+    case (d)
+      0: begin
+        cpu.record_seen = seen;
+        cpu.event_at = events;
+      end
+      1: begin
+        noc.record_seen = seen;
+        noc.event_at = events;
+      end
+      default: begin
+        mem.record_seen = seen;
+        mem.event_at = events;
+      end
+    endcase
+  endtask
+
+  function automatic bit east_low();
+    return cpu_force_en == '0 && !cpu_match && !cpu_stall && noc_force_en == '0 && !noc_match && !noc_stall &&
+           mem_force_en == '0 && !mem_match && !mem_stall;
+  endfunction
+
+  // Polls STATUS until REPLAY_END, then watches the east outputs stay low.
+  task automatic replay_end_within(input real timeout_ns, input string name, output logic [31:0] status);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (!status[6] && $realtime < limit);
+    if (!status[6]) begin
+      fail($sformatf("%s: no REPLAY_END %0.0f ns after the starts, STATUS %h, CTRL armed, stall %b%b%b", name,
+                     timeout_ns, status, cpu_stall, noc_stall, mem_stall));
+      return;
+    end
+    #50.0;
+    repeat (20) begin
+      #10.0;
+      if (!east_low()) begin
+        fail($sformatf("%s: east outputs still high after the end: stall %b%b%b, force_en %h %h %h", name, cpu_stall,
+                       noc_stall, mem_stall, cpu_force_en, noc_force_en, mem_force_en));
+        break;
+      end
+    end
+    wait_disarmed(2000.0, name);
+  endtask
+
+  // EVENT WORD ON CYCLE 0
+  task automatic cycle_zero_case();
+    logic [31:0] status;
+    int matched [3];
+    string name;
+    name = "replay of an event word on cycle 0";
+    reset_all();
+    set_all_traffic(32'hC0, 0, 0, 0.0);
+    for (int d = 0; d < 3; d++) begin
+      craft_region(d);
+    end
+    write_config(1);
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    launch_in_order(0, 1, 2, 1.0);
+    replay_end_within(2000.0, name, status);
+    check_replay_status(status, 0, CAUSE_STOP);
+    matched = '{cpu.matched, noc.matched, mem.matched};
+    for (int d = 0; d < 3; d++) begin
+      if (matched[d] != 10) begin
+        fail($sformatf("%s: domain %0d matched %0d of its 10 event words on their cycles", name, d, matched[d]));
+      end
+    end
+    check_replay_counters();
+  endtask
+
+  // EMPTY REGIONS
+  // A domain left at RECORDED_LEN 0, as a record leaves a domain that never started, has only the end of data
+  // to replay. The empty domains start first, and the others hold the crafted regions.
+  task automatic empty_region_case(input bit [2:0] empty, input string name);
+    logic [31:0] status;
+    int order [3];
+    int count;
+    reset_all();
+    set_all_traffic(32'hE0, 0, 0, 0.0);
+    count = 0;
+    for (int d = 0; d < 3; d++) begin
+      if (empty[d]) begin
+        recorded_len[d] = 0;
+        close_cycle[d] = 0;
+        order[count] = d;
+        count++;
+      end
+    end
+    for (int d = 0; d < 3; d++) begin
+      if (!empty[d]) begin
+        craft_region(d);
+        order[count] = d;
+        count++;
+      end
+    end
+    write_config(1);
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    launch_in_order(order[0], order[1], order[2], 1.0);
+    replay_end_within(2000.0, name, status);
+    if (!status[6] || int'(status[11:9]) != CAUSE_END_OF_DATA || int'(status[8:7]) > 2 || !empty[status[8:7]] ||
+        status[2:0] != '0) begin
+      fail($sformatf("%s: STATUS %h, expected REPLAY_END at the end of data of an empty domain (%b), none running",
+                     name, status, empty));
+    end
+  endtask
+
+  // ONE-BURST REGION
+  // The noc region is full at the arm, so its one burst holds START_LO, START_HI and ERROR. The noc starts
+  // first in record and in replay, so its START pointers are the queue bases and replay ends on its cycle 0.
+  task automatic one_burst_case();
+    logic [31:0] status;
+    start_soc();
+    region_len[1] = 1;
+    write_config(0);
+    set_all_traffic(32'h0B1, 140, 170, 1.0e9);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    launch_in_order(1, 0, 2, 2.0);
+    #1200.0;
+    request_stop();
+    wait_disarmed(5000.0, "one-burst record");
+    read_recorded_len();
+    reg_read(REG_STATUS, status);
+    if (recorded_len[1] != 1 || !status[17]) begin
+      fail($sformatf("one-burst record: RECORDED_LEN %0d, STATUS %h, expected 1 and REGION_FULL", recorded_len[1],
+                     status));
+      recorded_len[1] = 1;
+    end
+    check_record(0, KIND_STOP, 0, '0);
+    check_record(1, KIND_ERROR, 0, 30'h1);
+    check_record(2, KIND_STOP, 0, '0);
+    region_len[1] = 4096;
+
+    reset_all();
+    write_config(1);
+    prepare_replay();
+    begin_run(MODE_REPLAY);
+    arm(CTRL_REP_ARM);
+    #500.0;
+    launch_in_order(1, 0, 2, 2.0);
+    replay_end_within(2000.0, "replay of the one-burst region", status);
+    check_replay_status(status, 1, CAUSE_ERROR);
   endtask
 
   // VECTORS FROM THE REFERENCE MODEL

@@ -106,6 +106,9 @@ module masan_tb_axi_mem (
   bit          previous_arready = 0;
   logic [51:0] previous_ar = '0;
 
+  // W GAP, SET BY THE TOP
+  int          wready_hold = 0;           // cycles left in which wready stays low
+
   initial begin
     for (int d = 0; d < 3; d++) begin
       region_base[d] = 40'(d) << 20;
@@ -402,7 +405,10 @@ module masan_tb_axi_mem (
 
       // READY
       awready <= !in_gap() && chance(ready_probability);
-      wready <= !in_gap() && chance(ready_probability);
+      wready <= !in_gap() && wready_hold == 0 && chance(ready_probability);
+      if (wready_hold > 0) begin
+        wready_hold--;
+      end
       arready <= !in_gap() && chance(ready_probability);
 
       // WRITE RESPONSE, RANDOM ORDER BETWEEN IDS

@@ -85,6 +85,14 @@ module masan_tb_domain
   int          ref_note [$];            // pre-advance: its number in the stall; event: 1 if it follows a stall
                                         // and carries an advance over 7
 
+  // TAP WALK, RECORD ONLY
+  int          walk_prob = 0;           // out of 256 a clock cycle, 0 leaves the taps to the queues
+  bit          walk_turns = 0;          // stalled cycles move one lane at a time, by two on two cycles
+  int          walk_live [LANES];
+  int          walk_base [LANES];       // live pointer of the last domain cycle
+  int          walk_lane = 0;
+  int          walk_step = 0;
+
   initial begin
     for (int i = 0; i < LANES; i++) begin
       lane_base[i] = 0;
@@ -354,6 +362,9 @@ module masan_tb_domain
         end
       end
       jump_lane = -1;
+      if (walk_prob > 0 && mode == MODE_RECORD) begin
+        walk_taps();
+      end
     end
 
     // OUTPUTS
@@ -573,5 +584,63 @@ module masan_tb_domain
       end
     end
   endtask
+
+  // TAP WALK
+  // Each lane stays within 16 of its live pointer of the last domain cycle, as a queue of 16 entries does
+  // while its reading domain is stopped. Steps are decided at the edge that ends a cycle, by that cycle's stall.
+  function automatic int walk_room(input int lane);
+    return 16 - ((walk_live[lane] - walk_base[lane]) & 31);
+  endfunction
+
+  function automatic void walk_taps();
+    int step;
+    int tries;
+    if (release_count < 4) begin
+      for (int i = 0; i < LANES; i++) begin
+        walk_live[i] = int'(gray2bin(sync_q[i]));
+        walk_base[i] = walk_live[i];
+      end
+      return;
+    end
+
+    if (!stall) begin
+      for (int i = 0; i < LANES; i++) begin
+        walk_base[i] = walk_live[i];
+      end
+      walk_step = 0;
+      walk_lane = (walk_lane + 1) % LANES;
+    end
+
+    if (walk_turns && stall) begin
+      tries = 0;
+      while (walk_room(walk_lane) < 2 && tries < LANES) begin
+        walk_lane = (walk_lane + 1) % LANES;
+        walk_step = 0;
+        tries++;
+      end
+      if (walk_room(walk_lane) >= 2) begin
+        walk_live[walk_lane] = (walk_live[walk_lane] + 2) & 31;
+        walk_step++;
+        if (walk_step == 2) begin
+          walk_step = 0;
+          walk_lane = (walk_lane + 1) % LANES;
+        end
+      end
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (int'($urandom_range(255, 0)) < walk_prob) begin
+          step = $urandom_range(1, 0) == 1 ? 2 : 1;
+          if (step > walk_room(i)) begin
+            step = walk_room(i);
+          end
+          walk_live[i] = (walk_live[i] + step) & 31;
+        end
+      end
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      sync_q[i] = bin2gray(5'(walk_live[i]));
+    end
+  endfunction
 
 endmodule
