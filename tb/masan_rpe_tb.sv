@@ -2152,6 +2152,68 @@ module masan_rpe_tb;
     check_all_records("record armed in the cycle after a run's end");
   endtask
 
+  // The noc and mem domains fill the queues that the cpu reads before the cpu starts in record, and start after it
+  // in replay. The cpu must then be held at cycle 0 until every read lane has caught up with its START pointer.
+  task automatic cpu_start_behind_case();
+    logic [31:0] status;
+    logic [56:0] start_lo;
+    logic [56:0] start_hi;
+    logic [4:0]  start_pointer;
+    logic [4:0]  live;
+    int          distance;
+    int          first_cycle;
+
+    // RECORD, CPU STARTED LAST
+    start_soc();
+    set_all_traffic(32'h0C9B, 170, 190, 400.0);
+    begin_run(MODE_RECORD);
+    arm(CTRL_REC_ARM);
+    record_began = $realtime;
+    launch(2);
+    #(1.1 + $urandom_range(1000, 0) / 1000.0);
+    launch(1);
+    #(18.0 + $urandom_range(3000, 0) / 1000.0);
+    launch(0);
+    quiet_tail(400, 20000.0);
+    request_stop();
+    wait_disarmed(5000.0, "record with the cpu started last");
+    read_recorded_len();
+    check_all_records("record with the cpu started last");
+    start_lo = cpu.ref_data[0];
+    start_hi = cpu.ref_data[1];
+
+    // REPLAY, CPU STARTED FIRST
+    replay_run('{0, 2, 1}, 2.1, 20000.0, status);
+    check_replay_all(1, status, CAUSE_STOP);
+
+    // HOLD AT CYCLE 0
+    // The clock cycles before cycle_clock[0] are the stalled ones, so the taps must be at START by cycle_clock[0].
+    distance = cpu.start_distance(start_lo, start_hi);
+    if (distance == 0) begin
+      fail("cpu started first: no live tap was behind START at the start edge");
+    end
+    if (cpu.cycle_clock.size() == 0) begin
+      fail("cpu started first: cycle 0 was never given");
+      return;
+    end
+    first_cycle = cpu.cycle_clock[0];
+    for (int k = 0; k < first_cycle; k++) begin
+      if (cpu.log_match[k]) begin
+        fail($sformatf("cpu started first: match high in stalled clock cycle %0d, before cycle 0", k));
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      start_pointer = i < 6 ? start_lo[24 + 5*i +: 5] : start_hi[24 + 5*(i-6) +: 5];
+      live = cpu.log_tap[first_cycle][5*i +: 5];
+      if (5'(start_pointer - live) inside {[5'd1 : 5'd16]}) begin
+        fail($sformatf("cpu started first: cycle 0 given in clock cycle %0d with lane %0d at %0d, START %0d",
+                       first_cycle, i, live, start_pointer));
+      end
+    end
+    $display("cpu started first in replay: taps %0d behind START, cycle 0 held %0d clock cycles", distance,
+             first_cycle);
+  endtask
+
   task automatic test_record();
     logic [31:0] status;
     register_check();
@@ -2871,6 +2933,7 @@ module masan_rpe_tb;
     $display("CASE 3 %s: events recorded on cycle 1 were matched on cycle 1 of replay",
              cycle_one && on_time && all_errors() == errors_before ? "PASS" : "FAIL");
     arm_after_end_case();
+    cpu_start_behind_case();
   endtask
 
   // Markers that no record holds between START_HI and its closing marker: a PAD, unused kinds and a second
