@@ -2152,33 +2152,37 @@ module masan_rpe_tb;
     check_all_records("record armed in the cycle after a run's end");
   endtask
 
-  // The noc and mem domains fill the queues that the cpu reads before the cpu starts in record, and start after it
-  // in replay. The cpu must then be held at cycle 0 until every read lane has caught up with its START pointer.
+  // The mem domain writes queue 10 before the cpu starts in record and starts after it in replay, so cpu lane 10
+  // begins behind its START pointer. The cpu must be held at cycle 0 until that lane has caught up.
   task automatic cpu_start_behind_case();
     logic [31:0] status;
     logic [56:0] start_lo;
     logic [56:0] start_hi;
     logic [4:0]  start_pointer;
     logic [4:0]  live;
+    logic [11:0] behind;
     int          distance;
     int          first_cycle;
 
-    // RECORD, CPU STARTED LAST
+    // RECORD, CPU STARTED AFTER MEM
+    // The mem writers take turns of 16 cycles, and the cpu starts near mem cycle 40, inside the turn of
+    // queue 10. The noc starts after the cpu, so no other cpu lane has moved before the cpu start edge.
     start_soc();
     set_all_traffic(32'h0C9B, 170, 190, 400.0);
+    mem.stagger = 16;
     begin_run(MODE_RECORD);
     arm(CTRL_REC_ARM);
     record_began = $realtime;
     launch(2);
-    #(1.1 + $urandom_range(1000, 0) / 1000.0);
-    launch(1);
-    #(18.0 + $urandom_range(3000, 0) / 1000.0);
+    #(43.0 + $urandom_range(2000, 0) / 1000.0);
     launch(0);
+    #(2.0 + $urandom_range(1000, 0) / 1000.0);
+    launch(1);
     quiet_tail(400, 20000.0);
     request_stop();
-    wait_disarmed(5000.0, "record with the cpu started last");
+    wait_disarmed(5000.0, "record with the cpu started after mem");
     read_recorded_len();
-    check_all_records("record with the cpu started last");
+    check_all_records("record with the cpu started after mem");
     start_lo = cpu.ref_data[0];
     start_hi = cpu.ref_data[1];
 
@@ -2188,15 +2192,20 @@ module masan_rpe_tb;
 
     // HOLD AT CYCLE 0
     // The clock cycles before cycle_clock[0] are the stalled ones, so the taps must be at START by cycle_clock[0].
-    distance = cpu.start_distance(start_lo, start_hi);
-    if (distance == 0) begin
-      fail("cpu started first: no live tap was behind START at the start edge");
-    end
     if (cpu.cycle_clock.size() == 0) begin
       fail("cpu started first: cycle 0 was never given");
       return;
     end
     first_cycle = cpu.cycle_clock[0];
+    behind = '0;
+    for (int i = 0; i < 12; i++) begin
+      start_pointer = i < 6 ? start_lo[24 + 5*i +: 5] : start_hi[24 + 5*(i-6) +: 5];
+      behind[i] = 5'(start_pointer - cpu.log_tap[0][5*i +: 5]) inside {[5'd1 : 5'd16]};
+    end
+    distance = cpu.start_distance(start_lo, start_hi);
+    if (behind != 12'h400) begin
+      fail($sformatf("cpu started first: lanes %b behind START at the start edge, expected lane 10 alone", behind));
+    end
     for (int k = 0; k < first_cycle; k++) begin
       if (cpu.log_match[k]) begin
         fail($sformatf("cpu started first: match high in stalled clock cycle %0d, before cycle 0", k));
@@ -2210,8 +2219,9 @@ module masan_rpe_tb;
                        first_cycle, i, live, start_pointer));
       end
     end
-    $display("cpu started first in replay: taps %0d behind START, cycle 0 held %0d clock cycles", distance,
+    $display("cpu started first in replay: lane 10 %0d behind START, cycle 0 held %0d clock cycles", distance,
              first_cycle);
+    mem.stagger = 0;
   endtask
 
   task automatic test_record();
