@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. Rows D1 to D10 and L1 to L11 are its
 findings. Rows R1 to R5 come from a second review of the plan, which worked
 five more cases through it, rows R6 to R9 from writing the specification,
-rows R10 and R11 from the protocol models and the bench, and rows E1 and
+rows R10 and R11 from the protocol models and the bench, rows E1 and
 E2 from reading release 1.1's register logic against the Masan-RPE
-interface note (Registers). Every row is
+interface note (Registers), and rows E3 to E8 from cases worked at the
+ports of release 1.2 against the same note. Every row is
 fixed in the plan, or gives the reason for no change. Where a fix is a rule
 at the ports or registers, the Masan-RPE interface note states it.
 
@@ -365,3 +366,70 @@ not here.
        after the clear's ``reg_req``) and ``ecc`` (ECC_CORR in each domain
        set again after a clear, ECC_DOUBLE stays clear after its clear);
        fail on release 1.1 in all three domains
+   * - E3
+     - A record is stopped with its last write responses held, and CTRL =
+       REC_ARM takes effect in the ``mclk`` cycle after the last domain
+       ends. The arm level to each domain is then low for one ``mclk``
+       cycle, which the ``nclk`` synchronizer can step over, so the noc
+       domain keeps its ended state and the run never ends. In cpu the arm
+       echo can be low for one ``cclk`` cycle, which ``mclk`` can step
+       over, and RUNNING then lacks the cpu bit.
+     - high
+     - Fixed in release 1.3. The register block holds a new arm from a
+       domain until its link has seen the echo low and the arm level low
+       for 11 ``mclk`` cycles, and the link takes the domain as live on a
+       high echo while the arm is out.
+     - bench run ``start`` (the arm stepped to the cycle after the end
+       over every ``nclk`` phase); fails on release 1.2
+   * - E4
+     - SEG_SIZE 1 for one domain. The merge lets a segment take a pair
+       only with four pairs spare, so a 16-pair segment stops at 12 or 13
+       pairs, while the spill waits for 16. The domain's stall stays high
+       and the record never ends.
+     - high
+     - Fixed in release 1.3. The merge counts every pair of a domain from
+       its first word, held, queued or in the ring, so a segment fills to
+       its last pair.
+     - bench run ``record`` (SEG_SIZE 1 in each domain); fails on release
+       1.2
+   * - E5
+     - Record with every lane moving on 30% of cycles, SEG_SIZE 2, 2 and
+       28. Once a stall has seen room, a pre-advance word is taken in every
+       stalled cycle with a lane at 4, while the free count holds the
+       stall again, so one stall can write more than five pre-advance words. A full
+       source then set the drop state in stall mode, and the record ended
+       with an OVERFLOW marker of payload 0.
+     - high
+     - Fixed in release 1.3. From the first stalled cycle with room only
+       the lanes hold the stall, and only drop mode discards.
+     - bench runs ``stalls`` and ``overload``
+   * - E6
+     - RECORDED_LEN 0 in a started domain, or REGION_LEN 1. The scheduler
+       drops every word but a damaged one before START_HI, so the
+       end-of-data marker is lost and the domain holds cycle 0. With one
+       burst the merge takes the ERROR marker before the START words.
+     - high
+     - Fixed in release 1.3. A closing marker before START_HI is queued
+       and ends replay at the start edge. In a region of one burst the
+       ERROR marker follows START_HI.
+     - bench run ``replay`` (three empty regions, one empty noc region,
+       a one-burst noc region); fails on release 1.2
+   * - E7
+     - ``nrst_n`` or ``crst_n`` alone in mid-run. The domain's reset clears
+       its event and stall counters, and EVENTS and STALLS read 0 after
+       the run.
+     - medium
+     - Fixed in release 1.3. The counters clear only when ``mclk`` is in
+       reset or at an arm, through chains without reset.
+     - bench runs ``resets_record`` and ``resets_replay``; fail on release
+       1.2
+   * - E8
+     - A region whose first word after START_HI is an event word of delta
+       0. The scheduler spends cycle 0 on the start and loads the first
+       count as delta less 1, so that word and every later one lands a
+       domain cycle late.
+     - medium
+     - Fixed in release 1.3. The first word after START counts from cycle
+       0, and cycle 0 can apply it.
+     - bench run ``replay`` (an event word on cycle 0 in each domain);
+       fails on release 1.2
