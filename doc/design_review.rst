@@ -323,16 +323,22 @@ not here.
        reference model's test of a full queue before cycle 0
    * - R11
      - Closed-loop replay of a saturated record, where every domain moves
-       its queue ends only as the forced pointers let it, runs at about
-       0.56 event words a ``mclk`` cycle, against 1.0 in record. Almost
+       its queue ends only as the forced pointers let it, is slower than
+       record, at a rate that depends on the SoC's crossings and traffic.
+       The bench's saturated workload (16 queues of 16 entries between the
+       three domains, every writer and reader acting on every cycle it
+       can, and a synchronizer that takes a pointer change in the last 0.3
+       of a period one cycle late half the time) replays at 0.577 event
+       words a ``mclk`` cycle, against 1.0 in record. Almost
        every word waits on another domain's pointer, and each wait costs the
        crossing's synchronizer plus the five-cycle readiness lag, summed
        over each round trip between domains. Replay stays exact.
      - low
      - Open. The block itself delivers 1.2 words a cycle when the live
        pointers are ahead (workload run), so the pace is set by the
-       readiness lag, which is fixed by the output latencies. A saturated
-       record takes about 1.8 times its recording time to replay. A shorter
+       readiness lag, which is fixed by the output latencies. On the bench's
+       workload a saturated record takes about 1.7 times its recording
+       time to replay. A shorter
        lag was not tried.
      - bench run ``replay`` (``FIGURE closed_loop_replay_events_per_cycle``,
        not gated)
