@@ -2460,6 +2460,9 @@ module masan_rpe_tb;
 
     // PRE-ADVANCE WORDS UNDER A TAP WALK
     walk_record("walk record", '{2, 2, 28}, '{77, 77, 77}, 0, 0, 3000.0);
+
+    // NOC SOURCE DRAINING AT ITS FILL RATE
+    watermark_walk_record();
   endtask
 
   // RESETS
@@ -3448,6 +3451,53 @@ module masan_rpe_tb;
     replay_end_within(2000.0, "replay of the one-burst region", status);
     check_replay_status(status, 1, CAUSE_ERROR);
   endtask
+
+  // RECORD AT THE NOC WATERMARK
+  // DRAM takes W beats in 4 of every 12 cycles, a little below the rate at which the walking noc lanes fill the
+  // noc record FIFO. The FIFO then sits at the watermark, and a stall often sees room in its first cycles while
+  // the last event words are still on their way in.
+  task automatic watermark_walk_record();
+    string name;
+    int most;
+    name = "walk record at the noc watermark";
+    axi.gap_period = 12;
+    axi.gap_length = 8;
+    walk_record(name, '{2, 2, 28}, '{0, 192, 0}, 0, 0, 2000.0);
+    axi.gap_period = 0;
+    axi.gap_length = 300;
+    for (int d = 0; d < 3; d++) begin
+      most = most_stall_words(d);
+      if (most > 5) begin
+        fail($sformatf("%s: domain %0d wrote %0d pre-advance words in one stall, at most 5 are allowed", name, d,
+                       most));
+      end
+    end
+    $display("%s: at most %0d pre-advance words in one noc stall", name, most_stall_words(1));
+  endtask
+
+  // Pre-advance words of one stall, counted in the record in DRAM. The first word of a stall has a delta of 1
+  // or more, and the other words of the same stall have delta 0.
+  function automatic int most_stall_words(input int d);
+    logic [39:0] base;
+    logic [56:0] data;
+    int run;
+    int most;
+    base = {region_base[d], 8'h00};
+    run = 0;
+    most = 0;
+    for (int j = 0; j < 32 * recorded_len[d]; j++) begin
+      void'(secded_decode(axi.word_at(base + 40'(8 * j)), data));
+      if (data[1:0] == 2'(d) && word_pre(data)) begin
+        run = (run == 0 || word_delta(data) != 0) ? 1 : run + 1;
+        if (run > most) begin
+          most = run;
+        end
+      end else begin
+        run = 0;
+      end
+    end
+    return most;
+  endfunction
 
   // VECTORS FROM THE REFERENCE MODEL
   task automatic test_vectors();
