@@ -402,13 +402,16 @@ not here.
      - Record with every lane moving on 30% of cycles, SEG_SIZE 2, 2 and
        28. Once a stall has seen room, a pre-advance word is taken in every
        stalled cycle with a lane at 4, while the free count holds the
-       stall again, so one stall can write more than five pre-advance words. A full
+       stall again, so one stall can write more than five pre-advance
+       words (6 or 7 in the bench's case). A full
        source then set the drop state in stall mode, and the record ended
        with an OVERFLOW marker of payload 0.
      - high
      - Fixed in release 1.3. From the first stalled cycle with room only
        the lanes hold the stall, and only drop mode discards.
-     - bench runs ``stalls`` and ``overload``
+     - bench run ``stalls`` (the noc source drained at its fill rate);
+       fails on release 1.2 on the pre-advance words. No bench case
+       reaches the stall-mode drop on release 1.2.
    * - E6
      - RECORDED_LEN 0 in a started domain, or REGION_LEN 1. The scheduler
        drops every word but a damaged one before START_HI, so the
