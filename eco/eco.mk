@@ -16,7 +16,7 @@ ECO_LEFS = $(ECO_LEF_DIR)/asap7_tech_1x_201209.lef \
 ECO_SPARES = $(ECO_RESULTS)/eco_spares.csv
 
 .PHONY: eco-src eco-synth eco-patch eco-finish eco-timing signoff-eco checks-eco eco-image views-eco test-check-views-eco \
-  markers test-markers router-check-eco test-router-check
+  router-check-eco test-router-check
 
 # PATCHED SOURCES
 eco-src: $(ECO_SRC)/design.json
@@ -120,22 +120,6 @@ views-eco:
 
 test-check-views-eco:
 	$(MAKE) --no-print-directory test-check-views $(ECO_VIEWS)
-
-# ROUTER MARKERS OF RELEASE 1.1
-# The report of 1.1's ECO reroute, measured in its database and in the one
-# before that reroute, against the LEF and the clock tree's non-default rule
-markers:
-	mkdir -p $(ECO_WORK)
-	$(CHECK_PYTHON) scripts/classify_markers.py $(FLOW_RESULTS)/5_4_eco.odb \
-	  $(FLOW_WORK)/reports/asap7/masan_rpe/base/5_4_eco_drc.rpt --reference $(FLOW_RESULTS)/5_route.odb \
-	  --details $(ECO_WORK)/markers.csv
-
-# The third marker's box in tests/cases is garbled, so the script must stop on it
-test-markers:
-	mkdir -p $(ECO_WORK)
-	$(CHECK_PYTHON) scripts/classify_markers.py $(FLOW_RESULTS)/5_4_eco.odb tests/cases/markers_garbled_box.rpt \
-	  > $(ECO_WORK)/markers_garbled.txt 2>&1; test $$? -eq 1
-	grep -q "^ERROR: tests/cases/markers_garbled_box.rpt line 9: expected the box" $(ECO_WORK)/markers_garbled.txt
 
 # ROUTER CHECK OF RELEASE 1.2
 # check_drc on 1.1's final database and on the ECO database, compared
