@@ -40,8 +40,8 @@ must be clocked by the same ``mclk``, at the same phase at the block's
 boundary, because the AXI4 port budgets below assume one clock on both ends.
 
 Each clock has its own tree from its pin. The SoC tree can balance to the
-block's insertion below, measured on the routed database of run r16 (release 1.1) with
-its extracted parasitics. Insertion is the latest register clock pin,
+block's insertion below, measured on the routed database of run r18
+(release 1.3) with its extracted parasitics. Insertion is the latest register clock pin,
 skew is the spread over the registers away from scheduled endpoints, and
 the mean is the mean arrival at those registers, which the port budgets
 count from. Figures through the SRAMs rest on their typical-only views.
@@ -57,33 +57,33 @@ count from. Figures through the SRAMs rest on their typical-only views.
      - skew SS
      - skew FF
    * - ``mclk``
-     - 312.4 ps
-     - 189.7 ps
-     - 285.3 ps
-     - 165.2 ps
-     - 55.3 ps
-     - 44.7 ps
+     - 317.4 ps
+     - 192.3 ps
+     - 285.9 ps
+     - 165.7 ps
+     - 61.4 ps
+     - 47.2 ps
    * - ``cclk``
-     - 260.6 ps
-     - 151.3 ps
-     - 245.9 ps
-     - 142.1 ps
-     - 26.7 ps
-     - 19.5 ps
+     - 273.9 ps
+     - 162.0 ps
+     - 252.3 ps
+     - 145.2 ps
+     - 44.8 ps
+     - 33.9 ps
    * - ``nclk``
-     - 285.1 ps
-     - 158.9 ps
-     - 256.2 ps
-     - 146.3 ps
-     - 53.9 ps
-     - 23.6 ps
+     - 276.5 ps
+     - 155.7 ps
+     - 252.9 ps
+     - 144.1 ps
+     - 68.5 ps
+     - 35.5 ps
    * - ``rclk``
      - not measured
      - not measured
-     - 82.9 ps
-     - 47.3 ps
-     - 3.0 ps
-     - 3.0 ps
+     - 81.1 ps
+     - 46.3 ps
+     - 2.2 ps
+     - 2.2 ps
 
 The block waits on two things while a domain is stalled, so both must run on
 free-running clocks, ahead of the stall gate:
@@ -327,33 +327,32 @@ add no function, no port and no load on any clock. They are named
 (seen in the routed netlist of run r15). The specification's section on
 spare cells gives their content and reach.
 
-Release 1.2 uses 34 of them for its register fix: 12 flops, which join the
+Release 1.2 used 34 of them for its register fix: 12 flops, which join the
 ``cclk`` and ``nclk`` trees at the leaf nets of the registers they serve,
-10 inverters, 8 NOR2, 3 AOI21 and 1 NAND2. They keep their ``spare_*``
-names, so a netlist of release 1.2 has the same instances as one of 1.1,
-and differs in the connections of those spares and of the nets they
-drive. The used flops are outside the scan chains.
+10 inverters, 8 NOR2, 3 AOI21 and 1 NAND2, outside the scan chains.
+Release 1.3 is a new layout with that fix in its RTL, so all 646 spare
+cells are free again and its handshake flops are on the scan chains.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off of run r16 ran the workload on the final netlist and gave 76.78 mW
+Sign-off of run r18 ran the workload on the final netlist and gave 76.88 mW
 at TT. The total is made up as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - power at TT (r16)
+     - power at TT (r18)
      - basis
    * - clock network
-     - 7.09 mW
+     - 7.08 mW
      - standard cells, workload activity
    * - sequential cells
-     - 6.37 mW
+     - 6.42 mW
      - standard cells, workload activity
    * - combinational cells
-     - 1.92 mW
+     - 1.97 mW
      - standard cells, workload activity
    * - macros, from their Liberty
      - 33.40 mW (estimate)
@@ -364,20 +363,20 @@ at TT. The total is made up as follows:
      - ``power.macro_mw`` of the sign-off configuration (4 mW a trace bank,
        3 mW a FIFO macro)
    * - total
-     - 76.78 mW (estimate)
+     - 76.88 mW (estimate)
      - the sign-off report's total
 
 Sign-off reports the two macro rows together as one group of 61.40 mW. It
 adds the 28 mW to the macros' Liberty power rather than in place of it, so
 the macros are counted both ways and the total is a high estimate. The
-standard cells and the macros' Liberty power alone come to 48.78 mW in the
+standard cells and the macros' Liberty power alone come to 48.88 mW in the
 same table. Both macro rows rest on the macros' typical-only views. The
 workload's activity comes from a simulation without cell delays, so glitch
 power is left out of every row.
 
-Sign-off's static IR check of r16 read a worst drop of 1.51% (10.6 mV) on
-VDD and 1.54% (10.8 mV) on VSS, with each supply fed as ideal at its 18 M7
-pin shapes. The check draws the 76.78 mW total, with
+Sign-off's static IR check of r18 read a worst drop of 1.51% (10.6 mV) on
+VDD and 1.55% (10.9 mV) on VSS, with each supply fed as ideal at its 18 M7
+pin shapes. The check draws the 76.88 mW total, with
 the macros counted both ways, so the drop is a high estimate too.
 
 Offset schedule

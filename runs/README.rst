@@ -277,3 +277,14 @@ SRAM macros rests on their typical-only views and is an estimate.
      - 0
      - 0 in the ECO route's report; ``check_drc`` 537 against 1.1's 536, the one more on a changed net (record r17); sign-off routing, DRC and LVS pass
      - 8,494 routed and 109 of spares (56.67% with macros)
+   * - r18
+     - 28fecaa (sign-off steps at db4fff1)
+     - 12
+     - ``make final`` from a clean checkout of release 1.3's RTL, the seven port faults of 1.2 mended; the ECO stage repairs one capacitance and one slew pin with 3 buffers and reroutes the block (903 markers left in the router's report, not measured); whole sign-off run: SIGNOFF PASS, own checks pass
+     - 45,099 synthesis, 49,629 placed, 55,072 routed, each with 722 spare and tie cells apart
+     - +14.6 / +55.7 / +225.3 / +792.0 placed; +2.1 worst at global route; +2.3 worst routed (sign-off)
+     - 0 / 0 placed
+     - +11.0 worst (sign-off, ``func``, FF)
+     - 0
+     - 0 after detailed route; 903 markers in the router's report after the ECO reroute (record r18); sign-off routing, DRC and LVS pass
+     - 8,529 routed and 109 of spares (56.83% with macros)
