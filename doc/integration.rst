@@ -626,11 +626,12 @@ cannot be parsed are failures. It reads:
 ``tests/cases`` that still sources the sign-off helper, and on an FF model
 that the target writes with SS loaded as well.
 
-We built the package of release 1.1 from r16's build (commit 0eba6d3,
-recorded in 6ae8430), with the SPEF of r16's whole sign-off run. ``make
-views`` took 15 minutes, beside the release run, and ``make check-views``
-passed. With the hand-off SDC and
-the package's SPEF, the netlist times as follows (ps):
+We built the package of release 1.3 from r18's build (manifest r18 and
+commit db4fff1, which has the RTL, constraints and flow of 28fecaa), with
+the SPEF of r18's whole sign-off run. ``make views`` took 9 minutes,
+``make check-views`` passed, and ``make test-check-views`` saw the check
+fail on both of its bad inputs. With the hand-off SDC and the package's
+SPEF, the netlist times as follows (ps):
 
 .. list-table::
    :header-rows: 1
@@ -641,37 +642,35 @@ the package's SPEF, the netlist times as follows (ps):
      - hold, views
      - hold, sign-off
    * - ``func``, SS
-     - 24.8
-     - 24.8
-     - 33.1
-     - 33.4
+     - 2.3
+     - 2.3
+     - 37.1
+     - 38.6
    * - ``func``, TT
-     - 158.9
-     - 161.0
-     - 22.6
-     - 23.7
+     - 193.9
+     - 194.3
+     - 20.2
+     - 20.2
    * - ``func``, FF
-     - 214.1
-     - 214.1
-     - 14.7
-     - 14.5
+     - 257.2
+     - 256.9
+     - 11.0
+     - 11.0
    * - ``shift``, SS
-     - 4920.7
-     - 4924.2
-     - 33.1
-     - 33.4
+     - 4966.1
+     - 4967.0
+     - 37.1
+     - 38.6
 
-The figures differ by up to 3.5 ps. The hand-off SDC names one reference
+The figures differ by up to 1.5 ps. The hand-off SDC names one reference
 register for all three corners, where sign-off picks one at each corner.
 We take that to be the cause and did not trace it further. Clock-to-output
-runs from 188.7 to 584.9 ps in the SS model and from 98.3 to 336.3 ps in
+runs from 185.8 to 597.0 ps in the SS model and from 96.4 to 338.9 ps in
 the FF model, with no load on the outputs. The check-setup report lists
 the spare flops' clock pins as unclocked, since they are tied, and
-``make check-views`` notes them and leaves them out. ``make
-test-check-views`` was not run on this package. On release 1.0's package
-it failed the check on both of its inputs, as it must. The extraction that stands in when no sign-off run
-judged the database was run once on r12, and its SPEF equalled sign-off's
-but for the date.
+``make check-views`` notes them and leaves them out. The extraction that
+stands in when no sign-off run judged the database was run once on r12,
+and its SPEF equalled sign-off's but for the date.
 
 Not checked
 ~~~~~~~~~~~
