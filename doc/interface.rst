@@ -498,6 +498,9 @@ and the first word after START_HI from cycle 0, so a word of delta 0 is
 applied in cycle 0.
 An event word is applied on its domain cycle. In that cycle ``force_ptr`` of
 each lane moves on by its advance (in Gray code) and ``match`` is high. A
+record holds at most one event word a domain cycle, and of two in a region
+written by other software the second is applied a cycle late, with every
+later word. A
 pre-advance word is applied in a stalled cycle of its own, inserted ahead of
 its domain cycle, in which ``force_ptr`` moves on and ``match`` stays low.
 A quiet word forces nothing. ``match`` is low for START, quiet and
