@@ -6,7 +6,7 @@ too, with a short record of its own. Figures are at SS (slow corner, 5%
 derates, 10% on the macros, the locked uncertainty) from the flow's
 reports. Placement figures use ideal clocks and placement parasitics.
 WNS and TNS are in ps. The RTL column gives the commit, or the commit
-that followed the working tree a run was made from. Runs c01 to c06 are
+that followed the working tree a run was made from. Runs c01 to c07 are
 the CI command (``.ci/run``) on a fresh clone. Slack on paths through the
 SRAM macros rests on their typical-only views and is an estimate.
 
@@ -288,3 +288,14 @@ SRAM macros rests on their typical-only views and is an estimate.
      - 0
      - 0 after detailed route; 903 markers in the router's report after the ECO reroute (record r18); sign-off routing, DRC and LVS pass
      - 8,529 routed and 109 of spares (56.83% with macros)
+   * - c07
+     - ad80f5c
+     - 8 for the flow, beside the bench gate
+     - global placement (CI with the bench, coverage and mutants of release 1.3, 8.5 min, passed)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
